@@ -1,0 +1,1 @@
+rtl/tfm_sram_1p_256x64.sv

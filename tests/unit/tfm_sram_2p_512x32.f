@@ -1,0 +1,1 @@
+rtl/tfm_sram_2p_512x32.sv
