@@ -1,0 +1,518 @@
+// Delay interpolator. Each lane walks its 4 x 4-pixel cells in a serpentine (down one cell
+// column, up the next) and interpolates the three mode delays of one pixel per cycle from
+// the four corner nodes of its cell. The two new nodes of the next cell are read from the
+// tables during the current cell, and the next pair's first cell is prefetched into a second
+// node set in the free read slots. A slot_start in cycle F gives the token of slot pixel p
+// at these outputs in cycle F + 10 + p, and the lane puts its sample read on the buffer pins
+// in cycle F + 12 + p.
+module tfm_delay_interp #(
+  parameter  int PIXEL_LANES = 2,
+  localparam int PIXEL_BITS  = (PIXEL_LANES == 2) ? 9 : 10
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // Slots and prefetch
+  input  logic                      slot_start,
+  input  logic [7:0]                slot_pair,
+  input  logic                      slot_half,
+  input  logic                      prefetch_req,
+  input  logic [7:0]                prefetch_pair,
+  output logic                      prefetch_ready,
+
+  // Register port table access
+  input  logic                      cfg_table_en,
+  input  logic                      cfg_table_we,
+  input  logic [7:0]                cfg_table_addr,
+  input  logic [191:0]              cfg_table_wdata,
+  output logic [191:0]              cfg_table_rdata,
+
+  // Table macros, table 0 on bits 63:0
+  output logic                      table_en,
+  output logic                      table_we,
+  output logic [7:0]                table_addr,
+  output logic [191:0]              table_wdata,
+  input  logic [191:0]              table_rdata,
+
+  // Pixel tokens, lane l on delay bits 13l+12:13l
+  output logic                      tok_valid,
+  output logic [PIXEL_BITS-1:0]     tok_pixel,
+  output logic [13*PIXEL_LANES-1:0] tok_ds,
+  output logic [13*PIXEL_LANES-1:0] tok_hs,
+  output logic [13*PIXEL_LANES-1:0] tok_mc,
+  output logic                      tok_half,
+  output logic                      tok_first,
+  output logic                      tok_last
+);
+
+  localparam int CELL_BITS      = PIXEL_BITS - 4;
+  localparam int COLUMN_BITS    = CELL_BITS - 3;
+  localparam int PREFETCH_NODES = 4 * PIXEL_LANES;
+
+  // The walk starts this many cycles after slot_start to meet the lane read cycle
+  localparam int START_DELAY = 7;
+
+  typedef struct packed {
+    logic [11:0] s_tx;
+    logic [11:0] s_rx;
+    logic [11:0] k_tx;
+    logic [11:0] l_rx;
+  } legs_t;
+
+  // Mode delays of one node, index 0 direct shear, 1 half-skip, 2 mode conversion
+  typedef logic [2:0][12:0] node_t;
+
+  typedef struct packed {
+    logic       to_prefetch;
+    logic       lane;
+    logic [1:0] node;
+    logic [1:0] leg;
+    logic [7:0] pair;
+    logic       last;
+  } tag_t;
+
+  function automatic node_t mode_sums(legs_t legs);
+    node_t sums;
+    sums[0] = 13'(legs.s_tx) + 13'(legs.s_rx);
+    sums[1] = 13'(legs.k_tx) + 13'(legs.s_rx);
+    sums[2] = 13'(legs.s_tx) + 13'(legs.l_rx);
+    return sums;
+  endfunction
+
+  function automatic logic [14:0] blend_x(logic [12:0] near, logic [12:0] far, logic [1:0] weight);
+    return (15'd4 - 15'(weight)) * 15'(near) + 15'(weight) * 15'(far);
+  endfunction
+
+  function automatic logic [16:0] blend_y(logic [14:0] near, logic [14:0] far, logic [1:0] weight);
+    return (17'd4 - 17'(weight)) * 17'(near) + 17'(weight) * 17'(far) + 17'd8;
+  endfunction
+
+  logic gated_clk;
+  logic gate_enable;
+
+  tfm_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Slot start delay
+  logic [START_DELAY-1:0] start_line;
+  logic [7:0]             pending_pair;
+  logic                   pending_half;
+  logic                   walk_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_line   <= '0;
+      pending_pair <= '0;
+      pending_half <= 1'b0;
+    end else begin
+      start_line <= {start_line[START_DELAY-2:0], slot_start};
+      if (slot_start) begin
+        pending_pair <= slot_pair;
+        pending_half <= slot_half;
+      end
+    end
+  end
+
+  assign walk_start = start_line[START_DELAY-1];
+
+  // Walk counter
+  logic                  running;
+  logic [PIXEL_BITS-1:0] step;
+  logic [7:0]            walk_pair;
+  logic                  walk_half;
+  logic                  walk_first;
+  logic                  walk_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      step       <= '0;
+      walk_pair  <= '0;
+      walk_half  <= 1'b0;
+      walk_first <= 1'b0;
+      walk_last  <= 1'b0;
+    end else if (walk_start) begin
+      running    <= 1'b1;
+      step       <= '0;
+      walk_pair  <= pending_pair;
+      walk_half  <= pending_half;
+      walk_first <= pending_pair == 8'd0;
+      walk_last  <= pending_pair == 8'd255;
+    end else if (running) begin
+      step <= step + 1'b1;
+      if (&step) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // Cell position and the move to the next cell
+  logic [CELL_BITS-1:0]   cell_index;
+  logic [3:0]             slot;
+  logic [COLUMN_BITS-1:0] column;
+  logic [2:0]             cell_row;
+  logic                   last_cell;
+  logic [CELL_BITS-1:0]   next_cell;
+  logic [COLUMN_BITS-1:0] next_column;
+  logic [2:0]             next_row;
+  logic                   move_right;
+  logic                   move_down;
+  logic                   cell_end;
+
+  assign cell_index  = step[PIXEL_BITS-1:4];
+  assign slot        = step[3:0];
+  assign column      = cell_index[CELL_BITS-1:3];
+  assign cell_row    = column[0] ? ~cell_index[2:0] : cell_index[2:0];
+  assign last_cell   = &cell_index;
+  assign next_cell   = cell_index + 1'b1;
+  assign next_column = next_cell[CELL_BITS-1:3];
+  assign next_row    = next_column[0] ? ~next_cell[2:0] : next_cell[2:0];
+  assign move_right  = next_cell[2:0] == 3'd0;
+  assign move_down   = !move_right && !next_column[0];
+  assign cell_end    = running && slot == 4'd15 && !last_cell;
+
+  // Next-cell reads, slot {lane, node, leg} with leg 3 left free
+  logic       staging_read;
+  logic       read_lane;
+  logic       read_node;
+  logic [1:0] read_leg;
+  logic [3:0] staging_gx;
+  logic [3:0] staging_gy;
+
+  assign read_lane    = (PIXEL_LANES == 2) ? slot[3] : 1'b0;
+  assign read_node    = slot[2];
+  assign read_leg     = slot[1:0];
+  assign staging_read = running && !last_cell && read_leg != 2'd3 && (PIXEL_LANES == 2 || !slot[3]);
+
+  always_comb begin
+    staging_gx = {read_lane, 2'b00} + 4'(next_column);
+    staging_gy = {1'b0, next_row};
+    if (move_right) begin
+      staging_gx = staging_gx + 1'b1;
+      staging_gy = staging_gy + read_node;
+    end else begin
+      staging_gx = staging_gx + read_node;
+      staging_gy = staging_gy + move_down;
+    end
+  end
+
+  // Prefetch of the next pair's first cell
+  logic       prefetch_busy;
+  logic [7:0] fetch_pair;
+  logic [2:0] fetch_node;
+  logic [1:0] fetch_leg;
+  logic       fetch_last;
+  logic       prefetch_read;
+  logic       prefetch_lane;
+  logic       prefetch_landed;
+
+  assign prefetch_lane = (PIXEL_LANES == 2) ? fetch_node[2] : 1'b0;
+  assign fetch_last    = fetch_node == 3'(PREFETCH_NODES - 1) && fetch_leg == 2'd2;
+
+  // Hold the prefetch off while a slot start is pending, because the walk copies the
+  // prefetched nodes only when it starts.
+  assign prefetch_read = prefetch_busy && !staging_read && !cfg_table_en && !slot_start && start_line == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_busy  <= 1'b0;
+      prefetch_ready <= 1'b0;
+      fetch_pair     <= '0;
+      fetch_node     <= '0;
+      fetch_leg      <= '0;
+    end else if (prefetch_req) begin
+      prefetch_busy  <= 1'b1;
+      prefetch_ready <= 1'b0;
+      fetch_pair     <= prefetch_pair;
+      fetch_node     <= '0;
+      fetch_leg      <= '0;
+    end else begin
+      if (prefetch_read) begin
+        if (fetch_leg == 2'd2) begin
+          fetch_leg  <= '0;
+          fetch_node <= fetch_node + 1'b1;
+        end else begin
+          fetch_leg <= fetch_leg + 1'b1;
+        end
+        if (fetch_last) begin
+          prefetch_busy <= 1'b0;
+        end
+      end
+      if (slot_start) begin
+        prefetch_ready <= 1'b0;
+      end else if (prefetch_landed && !prefetch_busy) begin
+        prefetch_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Read request
+  logic       read_issue;
+  tag_t       read_tag;
+  logic [3:0] read_gx;
+  logic [3:0] read_gy;
+  logic [7:0] read_addr;
+
+  assign read_issue = staging_read || prefetch_read;
+
+  always_comb begin
+    if (staging_read) begin
+      read_gx              = staging_gx;
+      read_gy              = staging_gy;
+      read_tag.to_prefetch = 1'b0;
+      read_tag.lane        = read_lane;
+      read_tag.node        = {1'b0, read_node};
+      read_tag.leg         = read_leg;
+      read_tag.pair        = walk_pair;
+      read_tag.last        = 1'b0;
+    end else begin
+      read_gx              = {prefetch_lane, 2'b00} + fetch_node[0];
+      read_gy              = {3'b000, fetch_node[1]};
+      read_tag.to_prefetch = 1'b1;
+      read_tag.lane        = prefetch_lane;
+      read_tag.node        = fetch_node[1:0];
+      read_tag.leg         = fetch_leg;
+      read_tag.pair        = fetch_pair;
+      read_tag.last        = fetch_last;
+    end
+  end
+
+  assign read_addr = 8'd81 * 8'(read_tag.leg) + 8'd9 * 8'(read_gy) + 8'(read_gx);
+
+  // Read pipeline: address at the pins, data at the macro outputs, word register
+  logic       engine_en;
+  logic [7:0] engine_addr;
+  logic [2:0] tag_valid;
+  tag_t       tag_pins;
+  tag_t       tag_data;
+  tag_t       tag_word;
+  logic       cfg_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_en <= 1'b0;
+      tag_valid <= '0;
+      cfg_read  <= 1'b0;
+    end else begin
+      engine_en <= read_issue;
+      tag_valid <= {tag_valid[1:0], read_issue};
+      cfg_read  <= cfg_table_en && !cfg_table_we;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_addr <= '0;
+      tag_pins    <= '0;
+      tag_data    <= '0;
+      tag_word    <= '0;
+    end else begin
+      if (read_issue) begin
+        engine_addr <= read_addr;
+        tag_pins    <= read_tag;
+      end
+      if (tag_valid[0]) begin
+        tag_data <= tag_pins;
+      end
+      if (tag_valid[1]) begin
+        tag_word <= tag_data;
+      end
+    end
+  end
+
+  // Register port reads and writes reach the pins directly so a read returns in two cycles
+  assign table_en        = cfg_table_en || engine_en;
+  assign table_we        = cfg_table_en && cfg_table_we;
+  assign table_addr      = cfg_table_en ? cfg_table_addr : engine_addr;
+  assign table_wdata     = cfg_table_wdata;
+
+  // Table word
+  logic [191:0] table_word;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else if (tag_valid[1] || cfg_read) begin
+      table_word <= table_rdata;
+    end
+  end
+
+  assign cfg_table_rdata = table_word;
+
+  // Element select
+  logic [11:0] element_tx;
+  logic [11:0] element_rx;
+
+  assign element_tx = table_word[12*tag_word.pair[7:4] +: 12];
+  assign element_rx = table_word[12*tag_word.pair[3:0] +: 12];
+  assign prefetch_landed = tag_valid[2] && tag_word.to_prefetch && tag_word.last;
+
+  // Staging and prefetch node sets
+  legs_t staging  [PIXEL_LANES][2];
+  legs_t prefetch [PIXEL_LANES][4];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        staging[lane]  <= '{default: '0};
+        prefetch[lane] <= '{default: '0};
+      end
+    end else if (tag_valid[2]) begin
+      if (tag_word.to_prefetch) begin
+        case (tag_word.leg)
+          2'd0: begin
+            prefetch[tag_word.lane][tag_word.node].s_tx <= element_tx;
+            prefetch[tag_word.lane][tag_word.node].s_rx <= element_rx;
+          end
+          2'd1: prefetch[tag_word.lane][tag_word.node].k_tx <= element_tx;
+          default: prefetch[tag_word.lane][tag_word.node].l_rx <= element_rx;
+        endcase
+      end else begin
+        case (tag_word.leg)
+          2'd0: begin
+            staging[tag_word.lane][tag_word.node[0]].s_tx <= element_tx;
+            staging[tag_word.lane][tag_word.node[0]].s_rx <= element_rx;
+          end
+          2'd1: staging[tag_word.lane][tag_word.node[0]].k_tx <= element_tx;
+          default: staging[tag_word.lane][tag_word.node[0]].l_rx <= element_rx;
+        endcase
+      end
+    end
+  end
+
+  // Corner nodes of the current cell, 0 to 3 = D00, D10, D01, D11
+  node_t corner [PIXEL_LANES][4];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        corner[lane] <= '{default: '0};
+      end
+    end else begin
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        if (walk_start) begin
+          for (int node = 0; node < 4; node++) begin
+            corner[lane][node] <= mode_sums(prefetch[lane][node]);
+          end
+        end else if (cell_end) begin
+          if (move_right) begin
+            corner[lane][0] <= corner[lane][1];
+            corner[lane][2] <= corner[lane][3];
+            corner[lane][1] <= mode_sums(staging[lane][0]);
+            corner[lane][3] <= mode_sums(staging[lane][1]);
+          end else if (move_down) begin
+            corner[lane][0] <= corner[lane][2];
+            corner[lane][1] <= corner[lane][3];
+            corner[lane][2] <= mode_sums(staging[lane][0]);
+            corner[lane][3] <= mode_sums(staging[lane][1]);
+          end else begin
+            corner[lane][2] <= corner[lane][0];
+            corner[lane][3] <= corner[lane][1];
+            corner[lane][0] <= mode_sums(staging[lane][0]);
+            corner[lane][1] <= mode_sums(staging[lane][1]);
+          end
+        end
+      end
+    end
+  end
+
+  // Interpolation along x
+  logic [1:0]            weight_x;
+  logic [1:0]            weight_y;
+  logic                  x_valid;
+  logic [1:0]            x_weight_y;
+  logic [PIXEL_BITS-1:0] x_pixel;
+  logic                  x_half;
+  logic                  x_first;
+  logic                  x_last;
+  logic [14:0]           x_top    [PIXEL_LANES][3];
+  logic [14:0]           x_bottom [PIXEL_LANES][3];
+
+  assign weight_x = slot[3:2];
+  assign weight_y = slot[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+    end else begin
+      x_valid <= running;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_weight_y <= '0;
+      x_pixel    <= '0;
+      x_half     <= 1'b0;
+      x_first    <= 1'b0;
+      x_last     <= 1'b0;
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        x_top[lane]    <= '{default: '0};
+        x_bottom[lane] <= '{default: '0};
+      end
+    end else if (running) begin
+      x_weight_y <= weight_y;
+      x_pixel    <= {column, weight_x, cell_row, weight_y};
+      x_half     <= walk_half;
+      x_first    <= walk_first;
+      x_last     <= walk_last && &step;
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        for (int mode = 0; mode < 3; mode++) begin
+          x_top[lane][mode]    <= blend_x(corner[lane][0][mode], corner[lane][1][mode], weight_x);
+          x_bottom[lane][mode] <= blend_x(corner[lane][2][mode], corner[lane][3][mode], weight_x);
+        end
+      end
+    end
+  end
+
+  // Interpolation along y, rounded half up to eighths
+  logic [16:0] y_sum [PIXEL_LANES][3];
+
+  always_comb begin
+    for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        y_sum[lane][mode] = blend_y(x_top[lane][mode], x_bottom[lane][mode], x_weight_y);
+      end
+    end
+  end
+
+  // Tokens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_valid <= 1'b0;
+    end else begin
+      tok_valid <= x_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_pixel <= '0;
+      tok_ds    <= '0;
+      tok_hs    <= '0;
+      tok_mc    <= '0;
+      tok_half  <= 1'b0;
+      tok_first <= 1'b0;
+      tok_last  <= 1'b0;
+    end else if (x_valid) begin
+      tok_pixel <= x_pixel;
+      tok_half  <= x_half;
+      tok_first <= x_first;
+      tok_last  <= x_last;
+      for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+        tok_ds[13*lane +: 13] <= y_sum[lane][0][16:4];
+        tok_hs[13*lane +: 13] <= y_sum[lane][1][16:4];
+        tok_mc[13*lane +: 13] <= y_sum[lane][2][16:4];
+      end
+    end
+  end
+
+  // Gate enable from free-running control state
+  assign gate_enable = running || start_line != '0 || prefetch_busy || tag_valid != '0 || cfg_read || x_valid;
+
+endmodule
