@@ -5,7 +5,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from tfm_model import ELEMENTS, GRID, PAIRS, SAMPLES, SIZE
+from tfm_model import ELEMENTS, GRID, PAIRS, SAMPLES
 
 # Steel, mm/us
 SHEAR_VELOCITY = 3.23
@@ -119,7 +119,3 @@ def noise(seed, amplitude):
 
 def quantize(field):
     return np.clip(np.floor(field + 0.5), -32768, 32767).astype(np.int64)
-
-
-def pixel_grid():
-    return np.meshgrid(np.arange(SIZE), np.arange(SIZE), indexing="ij")

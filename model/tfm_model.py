@@ -22,7 +22,6 @@ GRID = 9
 SIZE = 32
 PIXELS = SIZE * SIZE
 TABLE_WORDS = 256
-LEGS = ("S", "K", "L")
 MODES = ("ds", "hs", "mc")
 GATE_WORDS = 255
 GATE_LIMIT = 8 * GATE_WORDS
