@@ -1,0 +1,627 @@
+Trevally-TFM specification
+==========================
+
+Trevally-TFM is the total-focusing-method imaging engine of the girth-weld inspection ASIC.
+For every frame it takes a 16-element full-matrix capture, which is 256 transmit-receive pairs
+of one 512-sample A-scan each, and forms three images of a 32 x 32-pixel weld zone at 0.5 mm
+pitch. The images are direct shear (ds), half-skip off the pipe ID (hs) and shear-to-longitudinal
+mode conversion (mc). A pixel of one image is the sum, over all 256 pairs, of the linearly
+interpolated RF sample at the pixel's two-leg delay. After the last pair the three sums of each
+pixel are scaled by calibration gains, fused into one value, checked for a crack-tip signature
+and sent out on a 32-bit stream.
+
+The block is flat, in IHP SG13G2, with 15 SRAM macros and about 31,000 standard cells. The top
+module and the sign-off level are both ``trevally_tfm``. The base database is closed at 115 MHz
+and the released one at 120 MHz after a timing ECO. Everything seen at the ports and registers
+is specified in *Trevally-TFM interface*. This document explains how the block gets there.
+
+Frame computation
+-----------------
+
+Pair k has transmitter k / 16 and receiver k mod 16, and the stream delivers the pairs of a
+frame in the order k = 0 to 255. Pixel (x, y) has column x and row y, both 0 to 31. Every step
+below is bit exact, and the reference model and the RTL must agree on every bit.
+
+Delay tables
+~~~~~~~~~~~~
+
+The leg delays are stored on a 9 x 9 coarse grid in three 256 x 64 tables, read together as one
+192-bit word. The word at address 81 leg + 9 gy + gx holds the delays of all 16 elements for one
+leg at node (gx, gy), element e in bits 12e+11:12e. Leg 0 is direct shear (S), leg 1 skip shear
+(K) and leg 2 direct longitudinal (L). Table 0 holds bits 63:0, table 1 bits 127:64 and table 2
+bits 191:128. Words 243 to 255 are not used by the engine. A leg delay is unsigned, in eighths
+of a sample.
+
+Node (gx, gy) sits at pixel (4 gx, 4 gy). The mode delays at a node are formed from the three
+legs of the pair's transmitter and receiver:
+
+* ds = S[tx] + S[rx]
+* hs = K[tx] + S[rx]
+* mc = S[tx] + L[rx]
+
+Each is 13 bits, at most 8,190.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel (x, y) lies in cell (x / 4, y / 4) with weights wx = x mod 4 and wy = y mod 4, in quarters.
+With D00, D10, D01 and D11 the mode delays at nodes (gx, gy), (gx+1, gy), (gx, gy+1) and
+(gx+1, gy+1), the pixel delay is::
+
+   acc = (4-wx)(4-wy) D00 + wx (4-wy) D10 + (4-wx) wy D01 + wx wy D11
+   d   = (acc + 8) >> 4
+
+``acc`` is exact in 1/128 sample and fits in 17 bits. ``d`` is rounded half up to eighths of a
+sample and fits in 13 bits. For example, pixel (5, 10) has wx = 1 and wy = 2, so
+acc = 6 D00 + 2 D10 + 6 D01 + 2 D11. With D00 = 1000, D10 = 1010, D01 = 1004 and D11 = 1013 we get
+acc = 16,070 and d = 1,004.
+
+Gate and sample interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode m captures a 256-sample gate of the A-scan, starting at sample G_m (0 to 256, from the
+GATE_START register of the mode). The offset into the gate is ``o = d - 8 G_m``, a 14-bit signed
+value. When 0 <= o < 2040 the lane takes w = o >> 3 (0 to 254) and f = o & 7 and interpolates::
+
+   s0 = sample[G_m + w]
+   s1 = sample[G_m + w + 1]
+   v  = s0 + ((f * (s1 - s0)) >>> 3)
+
+where ``>>>`` is an arithmetic shift, which rounds towards minus infinity. Outside that range the
+contribution is zero. v always lies between s0 and s1, so it fits in 16 bits. For example, with
+G_m = 100 and d = 1,004 we get o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample 126 is
+-1,001, then v = 1000 + floor(-8004 / 8) = -1.
+
+Sums and fusion
+~~~~~~~~~~~~~~~
+
+The contributions of the 256 pairs are added in a 24-bit signed sum, which cannot overflow
+because 256 x 32,768 = 2^23. It is stored in a 32-bit word with bits 31:24 as sign extension.
+
+Fusion scales each mode with its unsigned 4.12 gain (0x1000 is 1.0) and saturates::
+
+   p = sat16((sum * gain) >>> 12)
+
+sat16 clamps to -32,768 to 32,767. The magnitude of -32,768 is taken as 32,768. The fused value is
+the scaled value of largest magnitude, and ties go to ds, then hs, then mc. A pixel is a crack-tip
+candidate when the scaled ds and mc values both exceed THRESHOLD in magnitude and one is negative
+while the other is positive. The column tracker keeps, for each column, whether any pixel is a
+candidate and the first and last flagged row, and reports them on the column's last beat. The
+output beat format is given in *Trevally-TFM interface*.
+
+Units
+-----
+
+The design has five kinds of unit. The SRAMs, clock gates and synchronizers sit behind wrappers,
+and every wrapper and unit is instantiated in the top ``trevally_tfm``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Instances
+     - Role
+   * - ``tfm_loader``
+     - ``u_loader``
+     - input FIFO (``tfm_async_fifo``), framing, sample-buffer writes
+   * - ``tfm_delay_interp``
+     - ``u_interp``
+     - delay tables, node registers, bilinear interpolation, pixel tokens
+   * - ``tfm_lane``
+     - ``u_lane_l0_ds`` to ``u_lane_l1_mc``
+     - sample fetch and interpolation, read-add-write of the sums
+   * - ``tfm_fusion``
+     - ``u_fusion``
+     - gains, fusion, candidate flags, column tracker, output stream
+   * - ``tfm_sequencer``, ``tfm_regs``
+     - ``u_sequencer``, ``u_regs``
+     - slot schedule, RUN and ABORT, BUSY, register port, table access
+
+Sample loader
+~~~~~~~~~~~~~
+
+The acquisition stream enters an asynchronous FIFO of 8 entries of 66 bits (data, tlast and
+tuser). The write side runs on ``acq_clk`` and the read side on ``clk``, and the pointers cross
+in Gray code through two-flop synchronizers. On the clk side a serializer splits each beat into
+four samples and the loader consumes at most one sample per cycle.
+
+For every sample i it forms the word {s[i+1], s[i]}, so a single 32-bit read later gives both
+neighbours of an interpolation. For each mode it writes that word at word address i - G_m when
+G_m <= i <= G_m + 254. The write data is the same for all six sample buffers, while address and
+enable are per mode. A register stage next to each buffer carries the broadcast, and the
+SRAM-input hold buffers go there. Pair k is written into the ping-pong half selected by the
+loader's half bit (address bit 8), which toggles only when a pair is completed.
+
+The loader also checks the framing of the stream (see *Trevally-TFM interface*, Acquisition
+stream). It tells the sequencer when it consumes sample 0 of a pair (``pair_begin``) and sample
+511 (``pair_done``, with ``pair_index`` and ``pair_half``). It can signal ``pair_done`` on time
+because the beat holding samples 508 to 511 is already in its serializer when it consumes sample
+510.
+
+Delay interpolator
+~~~~~~~~~~~~~~~~~~
+
+``tfm_delay_interp`` owns the pins of the three table macros. The 192-bit word is registered at
+the macro pins before the element select. The tables give one read per cycle, shared by both
+lanes.
+
+Each lane walks its 32 cells in a serpentine, down one cell column and up the next, and spends
+16 cycles on the 16 pixels of a cell. Every cell except the pair's first shares an edge with the
+cell before it and needs only two new nodes, which is six reads. Both lanes together need 12 reads
+per 16-cycle cell and 396 per 512-cycle pair. The 24 reads of the first cell of the next pair go
+into a second node register set during the current pair (``prefetch_req`` and
+``prefetch_ready``), and across a frame boundary only once the next frame has begun.
+
+For every cycle of a slot the interpolator sends each lane one pixel token: the lane pixel
+address 32 (x mod 16) + y, the three 13-bit mode delays, the buffer half, and the first-pair and
+last-pixel flags. When RUN and BUSY are both clear the interpolator issues no reads of its own and
+serves the register port's table reads and writes instead. Read data is returned two cycles
+after the request.
+
+Accumulator lanes
+~~~~~~~~~~~~~~~~~
+
+There is one ``tfm_lane`` per mode and pixel lane. A lane computes o from the token's delay and
+its mode's gate start. If o is in range it reads word 256 half + w of its sample buffer on port
+B, otherwise it issues no read but keeps the same timing. The read data goes straight into a flop
+at the macro pins, and the interpolation v follows in the next stages.
+
+The sum of the pixel is read from the lane's accumulator bank on port B, v is added, and the
+result is written back on port A at the same address. In the first pair of a frame the lane
+writes v without reading. A pixel's address comes back only 512 cycles later, so no forwarding is
+needed. The lane raises ``acc_last_write`` in the cycle in which it presents the frame's last
+accumulate write at its bank pins.
+
+Port B of each bank also serves fusion. When ``fusion_rd_en`` is high the bank address comes
+from ``fusion_rd_addr`` through a multiplexer at the SRAM input. The capture register at the bank
+output (``acc_rdata_q``) is loaded every cycle and feeds fusion, which sees the data of a read
+issued in cycle c in cycle c + 2.
+
+Fusion and column tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the frame's last accumulate write, fusion reads the 1,024 pixels in column-major order.
+Each beat reads the three banks of the lane that owns the column. The 24 x 16 gain multipliers
+take two stages, followed by the magnitude compare, the candidate check and the column tracker.
+``out_tready`` loads only a two-entry skid buffer at the output, and the fusion pipeline advances
+only while that buffer has room.
+
+The host interface tags each frame with the encoder position at a fixed offset, so the latency
+is bounded. The first beat's ``out_tvalid`` rises at most 7 cycles after the clock edge at which
+the last accumulate write is performed. Fusion's clock gate opens a cycle before its first read,
+using ``acc_last_write``. A likely chain is a bank read in the first cycle after the write, data
+at fusion two cycles later, two multiplier stages, one stage for fusion and flags and the output
+register. The bound assumes the previous frame's last beat has been taken, and an assertion in
+``tfm_fusion`` checks it.
+
+Sequencer and register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tfm_regs`` serves the four-phase register port and holds the settings. Settings and tables can
+only be written while RUN and BUSY are both clear, so they never change under a frame in flight
+and the datapath uses the setting registers directly. Nothing is latched per frame.
+
+``tfm_sequencer`` issues ``slot_start``, ``load_go`` and ``prefetch_req``, tracks which frames
+are being loaded, accumulated and drained, and drives BUSY. A tuser beat is accepted as a new
+frame only while RUN is set, and clearing RUN lets the frames in flight finish. ABORT discards
+every frame that is being loaded or accumulated and lets a drain in progress finish.
+
+Frame timing
+------------
+
+Slots
+~~~~~
+
+The lanes process one pair in a slot of 512 cycles. Cycle n is the cycle between clock edges n
+and n + 1, and a request presented at SRAM pins in cycle n is sampled at edge n + 1. Slot j
+starts with ``slot_start`` in cycle F_j. The schedule uses two constants, T_RD = 12 and
+T_WR = 12, and three rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Rule
+   * - Lane read
+     - Each lane presents the sample-buffer read of the slot's pixel p (0 to 511) in cycle
+       F_j + T_RD + p, whether or not the read is issued.
+   * - Loader write
+     - ``load_go`` for pair j + 1 is issued in cycle F_j, or at once when no slot is active and
+       none is pending. The loader consumes sample 0 in that cycle or later, at most one sample
+       per cycle, and presents the write of word w T_WR cycles after the cycle in which it
+       consumed sample G_m + w + 1.
+   * - Slot start
+     - Slot j + 1 starts no earlier than the cycle after ``pair_done`` of pair j + 1, and no
+       earlier than F_j + 512. It also waits for ``prefetch_ready``.
+
+Pair j + 1 is written into the half that pair j - 1 was read from. Two properties follow, and the
+bench checks them with gate starts 0 and 256.
+
+*Writes land after the last read of the pair two earlier.* The last read of pair j - 1 is
+presented in cycle F_(j-1) + 12 + 511, which is at most F_j + 11. The first write of pair j + 1
+needs sample 1 at least, consumed no earlier than F_j + 1, so it is presented no earlier than
+F_j + 13. A write one cycle after the read, in F_j + 12, would already be safe, so the relation
+holds with one cycle to spare. The same bound holds after an abort, because the interpolator
+stops sending tokens in the abort cycle and the reads already in the lanes are presented within
+T_RD cycles.
+
+*Writes land before the first read of their own slot.* The last sample any mode uses is sample
+G_m + 255, at most 511, and the loader consumes sample 511 in the cycle of ``pair_done``. The
+last write is therefore presented no later than ``pair_done`` + 12. Slot j + 1 starts no earlier
+than ``pair_done`` + 1, so its first read is presented no earlier than ``pair_done`` + 13. The
+macro returns data written at one edge to a read at the next, so this is enough. Because
+T_WR = T_RD, the relation holds at every gate start and every stream rate.
+
+With ds at G = 0 and hs at G = 256 both bounds are reached in the same pair, one at the start of
+the load and one at the end. This is why the hand-over is scheduled from the pair counter and not
+through handshake flags, which would add a registered cycle on one side or the other.
+
+Zero bubble
+~~~~~~~~~~~
+
+In sustained streaming the FIFO always holds the next beat. The stream delivers four samples per
+20 ns and the loader takes four per 33.3 ns at 120 MHz. A full FIFO holds 32 samples, which lasts
+32 cycles, while a newly written beat becomes visible on the clk side after about one acq_clk
+cycle and three clk cycles (about 45 ns, six cycles). The loader therefore consumes samples 0 to
+511 of pair j + 1 in cycles F_j to F_j + 511 and raises ``pair_done`` in F_j + 511. Slot j + 1
+starts in F_j + 512, which is the earliest the 512-cycle rule allows.
+
+The prefetch of the next pair's first cell is requested at ``pair_begin`` in cycle F_j. The 24
+reads fit into the 4 free table slots of each 16-cycle cell, so they are done after about six
+cells (96 cycles), well before the slot ends. A pair boundary therefore costs no cycle.
+
+Frame boundary and period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot 0 of frame N + 1 starts only after fusion has issued its last bank read of frame N
+(``fusion_reads_done``). The accumulate reads and fusion share port B of the banks, and pair 0 of
+the new frame overwrites the sums. The loader loads pair 0 of frame N + 1 during slot 255 of frame
+N, so nothing else waits.
+
+The frame period, from one frame's first output beat to the next, is then::
+
+   131,072 accumulate cycles + 1,024 drain cycles + fill <= 132,200
+
+which leaves 104 cycles for the fill. The fill is T_RD, the lane's read-add-write latency, the
+start of fusion and the hand-over to the next slot, which we expect to be about 20 cycles. At
+120 MHz a frame takes 1.10 ms, about 900 frames/s. The workload run measures the period and
+reports it as ``frame_cycles``, which the sign-off goal holds to 132,200 with ``out_tready``
+high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_sbuf_l0_ds`` to ``u_sbuf_l1_mc`` (6)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sample buffers, word w of half h at 256 h + w holds {s[G+w+1], s[G+w]}
+   * - ``u_acc_l0_ds`` to ``u_acc_l1_mc`` (6)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sums of one mode and lane at 32 (x mod 16) + y
+   * - ``u_table_0`` to ``u_table_2`` (3)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 64-bit slices of the 192-bit delay word
+
+The 2P macro is 685.49 x 219.77 um and the 1P table 784.48 x 118.78 um. Both have all their
+signal pins on one long edge, on Metal2, and their supply pins (VDD!, VDDARRAY! and VSS!) as
+vertical Metal4 stripes over the full macro height. Metal1 to Metal4 are blocked over the
+macros.
+
+The wrappers ``tfm_sram_2p_512x32`` and ``tfm_sram_1p_256x64`` instantiate the macro as
+``u_mem``. In the 2P wrapper port A only writes and port B only reads, so A_REN and B_WEN are tied
+low and B_DIN to zero. The BIST inputs are tied off, A_DLY and B_DLY are tied high, and the bit
+masks are tied to all ones, so none of these pins carries timing. The read data of port B is valid
+in the cycle after ``b_en`` and is held until the next read.
+
+Resets
+------
+
+``rst_n`` and ``acq_rst_n`` are asynchronous and active low. Each domain has its own
+``tfm_reset_sync``, with two outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Output
+     - Assertion
+     - Release
+     - Used by
+   * - ``rst_out_n``
+     - at once, asynchronously
+     - two edges after the input rises
+     - ``reg_ack``, ``reg_irq``, ``out_tvalid``, ``acq_tready``, ``wr_ready``
+   * - ``rst_core_n``
+     - two edges after ``rst_out_n``
+     - two edges after ``rst_out_n``
+     - every flop that drives an SRAM pin, and all engine state
+
+``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset, so it asserts synchronously
+to the clock. We do this for the SRAM-facing logic because an asynchronous assertion can clear an
+address, data or enable flop a fraction of a nanosecond after an edge, inside the macro's input
+hold window (about 0.35 to 0.46 ns at the fast corner for ordinary slews). A write in flight could then land on a mix of
+the old and new address. The tables and sums are kept across a core reset, so such a corrupted
+word would not be noticed. With the synchronous assertion the reset is an ordinary timed path.
+The port-facing flops use ``rst_out_n`` so that no port accepts a transfer while the logic behind
+it is in reset. Note that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert.
+
+``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
+``acq_rst_n & rst_n``, so the FIFO write side is held in reset by either reset. The clk side is
+never cleared asynchronously by ``acq_rst_n``. Instead the two sides agree through a handshake.
+
+#. The write side's flag ``wr_ready`` is cleared at once by ``rst_out_n`` of ``u_reset_acq``,
+   and the write pointer two ``acq_clk`` edges later by its ``rst_core_n``. ``wr_ready`` is
+   synchronized to ``clk``.
+#. While the clk side sees ``wr_ready`` low it takes no beat, aborts the frame being loaded,
+   clears its read pointer synchronously and raises ``clear_ack``. If it saw ``wr_ready`` fall
+   while the core was out of reset it also sets STATUS.ACQ_RESET.
+#. ``clear_ack`` is synchronized to ``acq_clk``. When the released write side sees it, it sets
+   ``wr_ready`` and may raise ``acq_tready``.
+#. The clk side sees ``wr_ready`` high and drops ``clear_ack``.
+
+Both pointers are zero before any beat is written. The write pointer is cleared late on
+purpose. Its bits pass through their own synchronizers, and if it were cleared together with
+``wr_ready``, the clk side could see part of the pointer jump one edge before it sees
+``wr_ready`` fall and take a stale beat. Two ``acq_clk`` edges (40 ns) are far more than the one
+clk cycle by which the two synchronizers can differ. The handshake also runs after a core reset,
+which resets the write side through ``u_reset_acq``. A core reset clears all registers and every
+frame in flight and keeps the SRAM contents, tables included. In scan_shift ``test_mode``
+bypasses both synchronizers, so the reset ports reach the flops directly.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Clock
+     - func
+     - scan_shift
+     - Domain
+   * - ``clk``
+     - 8.696 ns (115 MHz) in the base, 8.333 ns (120 MHz) after the ECO
+     - 50 ns
+     - core, register port, output stream
+   * - ``acq_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns
+     - FIFO write side
+
+The SDC clocks carry their port names in both modes. Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns in both modes, with 5% OCV on cells and nets. Setup is checked at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners. In func mode ``test_mode`` and
+``scan_en`` are held at 0 by case analysis, and in scan_shift both are held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Ports
+     - Mode
+     - Input and output delay
+   * - ``acq_*``
+     - func
+     - 9.0 ns of ``acq_clk``
+   * - ``reg_*``
+     - func
+     - 50% of the ``clk`` period
+   * - ``out_*``
+     - func
+     - 40% of the ``clk`` period
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 20% of ``clk`` for chains 0 to 7, of ``acq_clk`` for chain 8
+   * - every port
+     - scan_shift
+     - 20% of 50 ns
+
+Every port is driven by sg13g2_buf_2 and loaded with 20 fF, clocks included. The specification
+gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is driven by the last
+flop of each chain and carries no functional data, but the path from that flop to the port still
+exists, and ``scan_in`` still reaches the scan inputs, whose setup check does not depend on
+``scan_en``. We constrain both in func mode with the same 20% as in shift, so that no func-mode
+path is left unconstrained. ``rst_n`` and ``acq_rst_n`` reach only the first stage of their
+reset synchronizers in func mode. Their assertion is asynchronous by design and their release is
+resynchronized, so the path from the port is cut with a false path.
+
+The clock crossings are the Gray pointers, the FIFO data and the reset handshake flags
+(``wr_ready`` and ``clear_ack``). Each is bounded by ``set_max_delay 8.0`` with
+``-ignore_clock_latency``, and its hold check is cut. The bound is below one clk period at
+120 MHz, so the pointer bits arrive within one sampling period of each other and the FIFO data is
+settled before the pointer that announces it has passed its synchronizer.
+
+The 120 MHz ECO rounds work on the routed base. They may resize cells, add buffers and move
+cells, with at most 3% of instances added or moved, and clock buffers may be resized within the
+insertion cap. Logic, flops, SRAM placement, pins, outline and power grid stay as frozen. The RTL
+is therefore pipelined for 8.333 ns from the start, and the placed base is also reported at
+8.333 ns to show that the ECO can close.
+
+Clock tree
+----------
+
+All SRAM clock pins are on the ``clk`` tree. That is 27 pins, because each 2P macro has
+A_CLK and B_CLK. Insertion delay must be at most 3.0 ns at every flop and SRAM clock pin, and
+skew within 0.6 ns, so that the tree balances with the host interface on the same chip tree.
+
+Over the macros Metal1 to Metal4 are blocked and TopMetal1 carries the grid, so vertical wires of
+any kind run only in the column gaps and the strips. Metal5 can cross the macros horizontally. The
+root sits in the ds/hs gap beside row T. Horizontal spines run in the bands and channels on
+Metal5, and vertical drops use the two column gaps and the strips. The taps are balanced by
+delay rather than by shape, and the tool builds the tree below the taps with at most 8 sinks per
+buffer. Each SRAM clock pin is balanced with the flops that capture its read data. The
+``acq_clk`` tree serves only the FIFO write side in the west strip.
+
+Clock gating and scan
+---------------------
+
+Clock gates sit behind ``tfm_clock_gate``, which instantiates sg13g2_slgcp_1 with ``scan_en`` as
+its test enable. There is one each on the loader's clk-side datapath, the interpolator, each
+lane, fusion's datapath, the column tracker and the table staging register in ``tfm_regs``. Each
+unit computes its own enable, and the flops that decide an enable stay on the free clock. Fusion
+runs for about 1,024 of every 132,000 cycles, so its gate saves the most.
+
+Every flop is a scan flop, sg13g2_sdfrbpq_1. Flops without a functional reset have RESET_B tied
+high. There are nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``acq_clk``, so no chain
+crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds every
+``acq_clk`` flop, which is about 560 (the FIFO storage is 528 of them), and must be no longer
+than the others. No chain ends on the first stage of a synchronizer, because the last flop drives
+the ``scan_out`` port and its load would slow the resolution of a metastable stage. In the RTL
+``scan_out`` is tied to 0 until the flow stitches the chains.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The macro area is 12 x 685.49 x 219.77 + 3 x 784.48 x 118.78 um2, which is 2.087 mm2. With about
+0.75 mm2 of cells after placement and 53% utilization, macros included, the core needs about
+5.35 mm2. A 3:2 outline then gives about 2,834 x 1,889 um, which we round to 2,830 x 1,890 um.
+
+Rows
+~~~~
+
+Twelve 2P macros form four rows in three mode columns (ds, hs, mc from west to east), and the
+three tables form row T across the middle. Every pin edge faces a band of logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Row or band
+     - Contents
+     - Pins
+   * - north edge
+     - ``reg_*``, ``clk``, ``rst_n``
+     - in the ds/hs gap
+   * - row A
+     - accumulators of lane 1, ds, hs, mc
+     - face south (R0)
+   * - ch1
+     - lane-1 accumulate logic, about 150 um
+     -
+   * - row B
+     - sample buffers of lane 1
+     - face south (R0)
+   * - upper centre
+     - lane-1 sample fetch, register decode, sequencer
+     -
+   * - row T
+     - table 0, gap, tables 1 and 2 abutted
+     - face south (R0)
+   * - lower centre
+     - interpolator, lane-0 sample fetch
+     -
+   * - row C
+     - sample buffers of lane 0
+     - face north (MX)
+   * - ch0
+     - lane-0 accumulate logic, about 150 um
+     -
+   * - row D
+     - accumulators of lane 0
+     - face north (MX)
+   * - south edge
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in the column gaps
+   * - west strip
+     - loader, about 250 um
+     - ``acq_*``, ``acq_clk``, ``acq_rst_n``
+   * - east strip
+     - fusion, about 325 um
+     - ``out_*``
+
+The macros take 4 x 219.77 + 118.78 = 998 um of the 1,889 um height. Of the 891 um left, the two
+channels take 300 um and about 590 um go to the two centre bands and the edge margins. The lower
+centre band gets the larger share because it holds the interpolator and has pin edges on both
+sides.
+
+Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. That
+leaves about 250 um for the west strip and 325 um for the east strip. The tables are 2,353 um
+long together, so row T cannot keep both gaps and the full strips. It would need 2,553 um and only
+2,256 um lie between the strips. Table 0 therefore ends at the ds/hs gap (x from about 151 to
+935 um) and tables 1 and 2 abut east of it (about 1,035 to 2,604 um). This leaves about 150 um
+of the west strip and 230 um of the east strip beside row T, and row T can be crossed in the west
+strip, the ds/hs gap and the east strip.
+
+Data flow across the rows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader in the west strip reaches both sample-buffer write ports along the centre bands.
+Interpolated samples, about 26 signals per lane and mode, cross the sample-buffer rows through
+the column gaps into ch0 and ch1, and the sums run east along the channels to fusion. Lane 1's
+pixel tokens (about 50 signals) and the table traffic cross row T in the ds/hs gap.
+
+That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table staging register
+and the read-slice select have to sit south of row T, near the table pins, so that only one 32-bit
+slice crosses in each direction. Carrying the full 192-bit word both ways would need about 440
+tracks with the tokens, more than the gap has.
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps over the cells and
+across the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps over the whole core. The
+TopMetal1 straps are also the block's VDD and VSS pins. The rails connect to TopMetal1 through
+via stacks where the straps cross them, and the SRAM pins connect to Metal5 where the straps cross
+the macros. VDD! and VDDARRAY! both go to VDD. Signals stay on Metal1 to Metal5 and nothing of the
+block is on TopMetal2, which belongs to the chip.
+
+Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150 to
+200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA, so the
+grid's effective resistance from the pins to the worst point must stay below about 0.14 ohm.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget and derivation
+   * - 2P read to flop
+     - Clock-to-output is 6.56 to 6.62 ns at the slow corner, about 6.9 ns with OCV. At 8.333 ns
+       less 0.25 ns uncertainty and about 0.35 ns for a scan flop's setup, about 0.8 ns is left,
+       so the capturing flop sits at the pins with no logic before it.
+   * - Table read to flop
+     - 5.15 ns, 5.41 ns with OCV, leaves about 2.3 ns at 8.333 ns.
+   * - SRAM input hold
+     - About 0.35 to 0.46 ns at the fast corner and 0.85 to 1.1 ns at the slow corner on address
+       and data. Each 2P macro has 54 driven inputs and each table 75, about 870 pins with one or
+       two delay cells each.
+   * - Fusion multiply
+     - 24 x 16 bits in two stages.
+   * - Crossings
+     - ``set_max_delay 8.0`` with ``-ignore_clock_latency``, hold cut, on Gray pointers, FIFO
+       data and reset handshake flags.
+   * - Cells
+     - About 25,000 to 32,000 logic cells at two lanes, set by trial synthesis. On top come the
+       tie cells on tied macro pins (3,690 pins, shared up to the fanout limit) and on tied
+       flop resets, and 900 to 1,700 hold cells.
+   * - Frame
+     - 131,072 accumulate cycles, 1,024 drain cycles, at most 132,200 cycles.
+   * - Fusion latency
+     - At most 7 cycles from the last accumulate write to the first ``out_tvalid``.
+   * - Static IR drop
+     - 2% of the supply on each rail.
+
+Pixel lanes
+-----------
+
+``PIXEL_LANES`` sizes the design and may be 1 or 2. At 2, lane 0 owns columns 0 to 15 and lane 1
+columns 16 to 31, and each lane does one pixel per cycle. At 1, one lane per mode owns all 1,024
+pixels at address 32 x + y, the slot is 1,024 cycles and a frame takes about 263,000 cycles. The
+sample buffers are then ``u_sbuf_l0_*`` only, and each mode's sums are split over ``u_acc_l0_*``
+(address bit 9 clear) and ``u_acc_l1_*`` (bit 9 set). The schedule relations above hold with 1,024
+in place of 512. ``PIXEL_LANES`` = 1 is synthesized for the cell count only. The floorplan,
+sign-off and the top-level testbench are for ``PIXEL_LANES`` = 2.
