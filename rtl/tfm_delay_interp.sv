@@ -50,8 +50,10 @@ module tfm_delay_interp #(
   localparam int COLUMN_BITS    = CELL_BITS - 3;
   localparam int PREFETCH_NODES = 4 * PIXEL_LANES;
 
-  // The walk starts this many cycles after slot_start to meet the lane read cycle
-  localparam int START_DELAY = 7;
+  // Cycles from slot_start to the first step of each walk. The reads lead the pixels by four
+  // cycles so that the last staging read of a cell lands before the cell ends.
+  localparam int READ_START  = 3;
+  localparam int PIXEL_START = 7;
 
   typedef struct packed {
     logic [11:0] s_tx;
@@ -99,10 +101,11 @@ module tfm_delay_interp #(
   );
 
   // Slot start delay
-  logic [START_DELAY-1:0] start_line;
+  logic [PIXEL_START-1:0] start_line;
   logic [7:0]             pending_pair;
   logic                   pending_half;
-  logic                   walk_start;
+  logic                   read_start;
+  logic                   pixel_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +113,7 @@ module tfm_delay_interp #(
       pending_pair <= '0;
       pending_half <= 1'b0;
     end else begin
-      start_line <= {start_line[START_DELAY-2:0], slot_start};
+      start_line <= {start_line[PIXEL_START-2:0], slot_start};
       if (slot_start) begin
         pending_pair <= slot_pair;
         pending_half <= slot_half;
@@ -118,63 +121,47 @@ module tfm_delay_interp #(
     end
   end
 
-  assign walk_start = start_line[START_DELAY-1];
+  assign read_start  = start_line[READ_START-1];
+  assign pixel_start = start_line[PIXEL_START-1];
 
-  // Walk counter
-  logic                  running;
-  logic [PIXEL_BITS-1:0] step;
-  logic [7:0]            walk_pair;
-  logic                  walk_half;
-  logic                  walk_first;
-  logic                  walk_last;
+  // Read walk
+  logic                  read_running;
+  logic [PIXEL_BITS-1:0] read_step;
+  logic [7:0]            read_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running    <= 1'b0;
-      step       <= '0;
-      walk_pair  <= '0;
-      walk_half  <= 1'b0;
-      walk_first <= 1'b0;
-      walk_last  <= 1'b0;
-    end else if (walk_start) begin
-      running    <= 1'b1;
-      step       <= '0;
-      walk_pair  <= pending_pair;
-      walk_half  <= pending_half;
-      walk_first <= pending_pair == 8'd0;
-      walk_last  <= pending_pair == 8'd255;
-    end else if (running) begin
-      step <= step + 1'b1;
-      if (&step) begin
-        running <= 1'b0;
+      read_running <= 1'b0;
+      read_step    <= '0;
+      read_pair    <= '0;
+    end else if (read_start) begin
+      read_running <= 1'b1;
+      read_step    <= '0;
+      read_pair    <= pending_pair;
+    end else if (read_running) begin
+      read_step <= read_step + 1'b1;
+      if (&read_step) begin
+        read_running <= 1'b0;
       end
     end
   end
 
-  // Cell position and the move to the next cell
-  logic [CELL_BITS-1:0]   cell_index;
-  logic [3:0]             slot;
-  logic [COLUMN_BITS-1:0] column;
-  logic [2:0]             cell_row;
-  logic                   last_cell;
+  // Next cell of the read walk
+  logic [CELL_BITS-1:0]   read_cell;
+  logic [3:0]             read_slot;
   logic [CELL_BITS-1:0]   next_cell;
   logic [COLUMN_BITS-1:0] next_column;
   logic [2:0]             next_row;
-  logic                   move_right;
-  logic                   move_down;
-  logic                   cell_end;
+  logic                   next_right;
+  logic                   next_down;
 
-  assign cell_index  = step[PIXEL_BITS-1:4];
-  assign slot        = step[3:0];
-  assign column      = cell_index[CELL_BITS-1:3];
-  assign cell_row    = column[0] ? ~cell_index[2:0] : cell_index[2:0];
-  assign last_cell   = &cell_index;
-  assign next_cell   = cell_index + 1'b1;
+  assign read_cell   = read_step[PIXEL_BITS-1:4];
+  assign read_slot   = read_step[3:0];
+  assign next_cell   = read_cell + 1'b1;
   assign next_column = next_cell[CELL_BITS-1:3];
   assign next_row    = next_column[0] ? ~next_cell[2:0] : next_cell[2:0];
-  assign move_right  = next_cell[2:0] == 3'd0;
-  assign move_down   = !move_right && !next_column[0];
-  assign cell_end    = running && slot == 4'd15 && !last_cell;
+  assign next_right  = &read_cell[2:0];
+  assign next_down   = !next_right && !read_cell[3];
 
   // Next-cell reads, slot {lane, node, leg} with leg 3 left free
   logic       staging_read;
@@ -184,22 +171,65 @@ module tfm_delay_interp #(
   logic [3:0] staging_gx;
   logic [3:0] staging_gy;
 
-  assign read_lane    = (PIXEL_LANES == 2) ? slot[3] : 1'b0;
-  assign read_node    = slot[2];
-  assign read_leg     = slot[1:0];
-  assign staging_read = running && !last_cell && read_leg != 2'd3 && (PIXEL_LANES == 2 || !slot[3]);
+  assign read_lane    = (PIXEL_LANES == 2) ? read_slot[3] : 1'b0;
+  assign read_node    = read_slot[2];
+  assign read_leg     = read_slot[1:0];
+  assign staging_read = read_running && !(&read_cell) && read_leg != 2'd3 && (PIXEL_LANES == 2 || !read_slot[3]);
 
   always_comb begin
     staging_gx = {read_lane, 2'b00} + 4'(next_column);
     staging_gy = {1'b0, next_row};
-    if (move_right) begin
+    if (next_right) begin
       staging_gx = staging_gx + 1'b1;
       staging_gy = staging_gy + read_node;
     end else begin
       staging_gx = staging_gx + read_node;
-      staging_gy = staging_gy + move_down;
+      staging_gy = staging_gy + next_down;
     end
   end
+
+  // Pixel walk
+  logic                  pixel_running;
+  logic [PIXEL_BITS-1:0] pixel_step;
+  logic                  pixel_half;
+  logic                  pixel_first;
+  logic                  pixel_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_running <= 1'b0;
+      pixel_step    <= '0;
+      pixel_half    <= 1'b0;
+      pixel_first   <= 1'b0;
+      pixel_last    <= 1'b0;
+    end else if (pixel_start) begin
+      pixel_running <= 1'b1;
+      pixel_step    <= '0;
+      pixel_half    <= pending_half;
+      pixel_first   <= pending_pair == 8'd0;
+      pixel_last    <= pending_pair == 8'd255;
+    end else if (pixel_running) begin
+      pixel_step <= pixel_step + 1'b1;
+      if (&pixel_step) begin
+        pixel_running <= 1'b0;
+      end
+    end
+  end
+
+  // Pixel position and the move at the end of a cell
+  logic [CELL_BITS-1:0]   pixel_cell;
+  logic [COLUMN_BITS-1:0] column;
+  logic [2:0]             cell_row;
+  logic                   move_right;
+  logic                   move_down;
+  logic                   cell_end;
+
+  assign pixel_cell = pixel_step[PIXEL_BITS-1:4];
+  assign column     = pixel_cell[CELL_BITS-1:3];
+  assign cell_row   = column[0] ? ~pixel_cell[2:0] : pixel_cell[2:0];
+  assign move_right = &pixel_cell[2:0];
+  assign move_down  = !move_right && !pixel_cell[3];
+  assign cell_end   = pixel_running && &pixel_step[3:0] && !(&pixel_cell);
 
   // Prefetch of the next pair's first cell
   logic       prefetch_busy;
@@ -214,7 +244,7 @@ module tfm_delay_interp #(
   assign prefetch_lane = (PIXEL_LANES == 2) ? fetch_node[2] : 1'b0;
   assign fetch_last    = fetch_node == 3'(PREFETCH_NODES - 1) && fetch_leg == 2'd2;
 
-  // Hold the prefetch off while a slot start is pending, because the walk copies the
+  // Hold the prefetch off while a slot start is pending, because the pixel walk copies the
   // prefetched nodes only when it starts.
   assign prefetch_read = prefetch_busy && !staging_read && !cfg_table_en && !slot_start && start_line == '0;
 
@@ -268,7 +298,7 @@ module tfm_delay_interp #(
       read_tag.lane        = read_lane;
       read_tag.node        = {1'b0, read_node};
       read_tag.leg         = read_leg;
-      read_tag.pair        = walk_pair;
+      read_tag.pair        = read_pair;
       read_tag.last        = 1'b0;
     end else begin
       read_gx              = {prefetch_lane, 2'b00} + fetch_node[0];
@@ -395,7 +425,7 @@ module tfm_delay_interp #(
       end
     end else begin
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
-        if (walk_start) begin
+        if (pixel_start) begin
           for (int node = 0; node < 4; node++) begin
             corner[lane][node] <= mode_sums(prefetch[lane][node]);
           end
@@ -433,14 +463,14 @@ module tfm_delay_interp #(
   logic [14:0]           x_top    [PIXEL_LANES][3];
   logic [14:0]           x_bottom [PIXEL_LANES][3];
 
-  assign weight_x = slot[3:2];
-  assign weight_y = slot[1:0];
+  assign weight_x = pixel_step[3:2];
+  assign weight_y = pixel_step[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= running;
+      x_valid <= pixel_running;
     end
   end
 
@@ -455,12 +485,12 @@ module tfm_delay_interp #(
         x_top[lane]    <= '{default: '0};
         x_bottom[lane] <= '{default: '0};
       end
-    end else if (running) begin
+    end else if (pixel_running) begin
       x_weight_y <= weight_y;
       x_pixel    <= {column, weight_x, cell_row, weight_y};
-      x_half     <= walk_half;
-      x_first    <= walk_first;
-      x_last     <= walk_last && &step;
+      x_half     <= pixel_half;
+      x_first    <= pixel_first;
+      x_last     <= pixel_last && &pixel_step;
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
         for (int mode = 0; mode < 3; mode++) begin
           x_top[lane][mode]    <= blend_x(corner[lane][0][mode], corner[lane][1][mode], weight_x);
@@ -513,6 +543,6 @@ module tfm_delay_interp #(
   end
 
   // Gate enable from free-running control state
-  assign gate_enable = running || start_line != '0 || prefetch_busy || tag_valid != '0 || cfg_read || x_valid;
+  assign gate_enable = read_running || pixel_running || start_line != '0 || prefetch_busy || tag_valid != '0 || cfg_read || x_valid;
 
 endmodule
