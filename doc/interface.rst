@@ -554,7 +554,7 @@ Output stream
 -------------
 
 The stream is AXI4-Stream on ``clk``. A frame is 1,024 beats, one per pixel, in column-major
-order: beat 32x + y carries pixel column x, row y. ``out_tlast`` is 1 on beat 1023.
+order, so beat 32x + y carries pixel column x, row y. ``out_tlast`` is 1 on beat 1023.
 
 .. list-table::
    :header-rows: 1
@@ -565,15 +565,15 @@ order: beat 32x + y carries pixel column x, row y. ``out_tlast`` is 1 on beat 10
    * - 15:0
      - fused value, signed
    * - 17:16
-     - winning mode: 0 direct shear, 1 half-skip, 2 mode conversion
+     - winning mode (0 direct shear, 1 half-skip, 2 mode conversion)
    * - 18
      - the pixel is a crack-tip candidate
    * - 19
-     - on beat y = 31 only: the column has a candidate
+     - the column has a candidate (beat y = 31 only)
    * - 24:20
-     - on beat y = 31 only: first flagged row of the column
+     - first flagged row of the column (beat y = 31 only)
    * - 29:25
-     - on beat y = 31 only: last flagged row of the column
+     - last flagged row of the column (beat y = 31 only)
    * - 31:30
      - 0
 

@@ -153,9 +153,9 @@ per 16-cycle cell and 396 per 512-cycle pair. The 24 reads of the first cell of 
 into a second node register set during the current pair (``prefetch_req`` and
 ``prefetch_ready``), and across a frame boundary only once the next frame has begun.
 
-For every cycle of a slot the interpolator sends each lane one pixel token: the lane pixel
-address 32 (x mod 16) + y, the three 13-bit mode delays, the buffer half, and the first-pair and
-last-pixel flags. When RUN and BUSY are both clear the interpolator issues no reads of its own and
+In every cycle of a slot the interpolator sends each lane one pixel token. It carries the lane
+pixel address 32 (x mod 16) + y, the three 13-bit mode delays, the buffer half, and the
+first-pair and last-pixel flags. When RUN and BUSY are both clear the interpolator issues no reads of its own and
 serves the register port's table reads and writes instead. Read data is returned two cycles
 after the request.
 
@@ -399,7 +399,8 @@ Clocks and constraints
 The SDC clocks carry their port names in both modes. Setup uncertainty is 0.25 ns and hold
 uncertainty 0.05 ns in both modes, with 5% OCV on cells and nets. Setup is checked at the slow
 corner (1.08 V, 125 C) and hold at the slow and fast corners. In func mode ``test_mode`` and
-``scan_en`` are held at 0 by case analysis, and in scan_shift both are held at 1.
+``scan_en`` are held at 0 by case analysis at sign-off (the flow leaves them free, so that
+placement and hold repair also see the shift paths), and in scan_shift both are held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -424,14 +425,18 @@ corner (1.08 V, 125 C) and hold at the slow and fast corners. In func mode ``tes
      - scan_shift
      - 20% of 50 ns
 
-Every port is driven by sg13g2_buf_2 and loaded with 20 fF, clocks included. The specification
-gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is driven by the last
-flop of each chain and carries no functional data, but the path from that flop to the port still
-exists, and ``scan_in`` still reaches the scan inputs, whose setup check does not depend on
-``scan_en``. We constrain both in func mode with the same 20% as in shift, so that no func-mode
-path is left unconstrained. ``rst_n`` and ``acq_rst_n`` reach only the first stage of their
-reset synchronizers in func mode. Their assertion is asynchronous by design and their release is
-resynchronized, so the path from the port is cut with a false path.
+Every port is driven by sg13g2_buf_2 and loaded with 20 fF, clocks included. Input and output
+delays are taken from the mean clock arrival, so the port budget includes the insertion delay.
+
+The specification gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is
+driven by the last flop of each chain and carries no functional data, but the path from that
+flop to the port still exists. We give it the same 20% output delay as in shift, of ``clk`` for
+chains 0 to 7 and of ``acq_clk`` for chain 8, so that no func-mode path is left unconstrained.
+``scan_in`` is static in func mode.
+
+``rst_n`` and ``acq_rst_n`` are asserted without a clock and released through the reset
+synchronizers. They get a bound of ``set_max_delay 8.0`` with ``-ignore_clock_latency`` in place
+of an input budget, and no hold check, in both modes.
 
 The clock crossings are the Gray pointers, the FIFO data and the reset handshake flags
 (``wr_ready`` and ``clear_ack``). Each is bounded by ``set_max_delay 8.0`` with
@@ -470,8 +475,8 @@ unit computes its own enable, and the flops that decide an enable stay on the fr
 runs for about 1,024 of every 132,000 cycles, so its gate saves the most.
 
 Every flop is a scan flop, sg13g2_sdfrbpq_1. Flops without a functional reset have RESET_B tied
-high. There are nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``acq_clk``, so no chain
-crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds every
+high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``, so no
+chain crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds every
 ``acq_clk`` flop, which is about 560 (the FIFO storage is 528 of them), and must be no longer
 than the others. No chain ends on the first stage of a synchronizer, because the last flop drives
 the ``scan_out`` port and its load would slow the resolution of a metastable stage. In the RTL
@@ -507,7 +512,7 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - accumulators of lane 1, ds, hs, mc
      - face south (R0)
    * - ch1
-     - lane-1 accumulate logic, about 150 um
+     - lane-1 accumulate logic, about 160 um
      -
    * - row B
      - sample buffers of lane 1
@@ -525,14 +530,14 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - sample buffers of lane 0
      - face north (MX)
    * - ch0
-     - lane-0 accumulate logic, about 150 um
+     - lane-0 accumulate logic, about 160 um
      -
    * - row D
      - accumulators of lane 0
      - face north (MX)
    * - south edge
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - in the column gaps
+     - in the ds/hs gap
    * - west strip
      - loader, about 250 um
      - ``acq_*``, ``acq_clk``, ``acq_rst_n``
@@ -540,10 +545,11 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - fusion, about 325 um
      - ``out_*``
 
-The macros take 4 x 219.77 + 118.78 = 998 um of the 1,889 um height. Of the 891 um left, the two
-channels take 300 um and about 590 um go to the two centre bands and the edge margins. The lower
-centre band gets the larger share because it holds the interpolator and has pin edges on both
-sides.
+Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the
+1,889 um height, and of the 891 um left each channel gets 18% (about 160 um) and each centre band
+32% (about 285 um). The centre bands get more because they hold the sample fetch of both lanes,
+the interpolator, the register decode and the sequencer, and because the lower one has pin edges
+on both sides.
 
 Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. That
 leaves about 250 um for the west strip and 325 um for the east strip. The tables are 2,353 um
@@ -552,6 +558,16 @@ long together, so row T cannot keep both gaps and the full strips. It would need
 935 um) and tables 1 and 2 abut east of it (about 1,035 to 2,604 um). This leaves about 150 um
 of the west strip and 230 um of the east strip beside row T, and row T can be crossed in the west
 strip, the ds/hs gap and the east strip.
+
+Every macro has a 10 um keep-out on its pin edge, which leaves the router room to reach the
+pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry every vertical wire
+between the bands, so placement there is held to 30% density, which leaves room mainly for
+repeaters. The die adds a margin of 10.08 um around the core, a whole number of tracks in both
+directions.
+
+The north pins (register port, ``clk`` and ``rst_n``) and the south pins (test ports) are on
+Metal4 in the ds/hs gap, with ``clk`` in the middle of the gap. The acquisition pins on the west
+edge and the output pins on the east edge are on Metal3, centred on row T.
 
 Data flow across the rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,7 +587,10 @@ Power grid
 
 The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps over the cells and
 across the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps over the whole core. The
-TopMetal1 straps are also the block's VDD and VSS pins. The rails connect to TopMetal1 through
+TopMetal1 straps are 2.2 um wide at a 75.6 um pitch and are also the block's VDD and VSS pins.
+The Metal5 straps are 2.2 um wide, at a 45.36 um pitch over the cells and 36 um over the macros.
+The tighter pitch makes sure a strap crosses every supply pin of a macro, including the
+periphery VDD! stubs, which are only 39 to 47 um tall. The rails connect to TopMetal1 through
 via stacks where the straps cross them, and the SRAM pins connect to Metal5 where the straps cross
 the macros. VDD! and VDDARRAY! both go to VDD. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.

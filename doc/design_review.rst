@@ -1,0 +1,176 @@
+Trevally-TFM design review
+==========================
+
+The plan was reviewed against the specification before design work began, and the fixed plan
+was reviewed a second time. Each finding was shown with a concrete failing case. The table gives
+the failing case, its severity, the fix now in the design and the test or run that covers it.
+Rows R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are
+faults we found while writing the specification.
+
+Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frames run back to back with GATE_START_DS = 100, and pairs 0 and 1 of frame n + 1 are
+       loaded during frame n. RUN is cleared, frame n ends, BUSY falls and GATE_START_DS = 140
+       is accepted. The lanes then read pairs 0 and 1 with o = d - 8 x 140 from words loaded at
+       100, so every ds contribution is 40 samples early and nothing reports it.
+     - high
+     - A frame begins at its tuser beat, which is accepted only while RUN is set. BUSY lasts
+       until the last output handshake of the last frame in flight, and settings and table
+       writes are rejected while RUN or BUSY is set, so nothing can change under a loaded frame.
+     - ``test=settings``
+   * - R2
+     - The stream stops after pair 100. The frame never ends, clearing RUN does not help, every
+       settings write is rejected and only ``rst_n`` recovers. A fresh tuser arriving instead
+       was dropped with the rest of its frame.
+     - medium
+     - CTRL.ABORT discards the frames that are loading or accumulating. A tuser in mid-frame
+       aborts the old frame and starts a new one. Only a tlast error drops beats until the next
+       tuser.
+     - ``test=framing``, ``tfm_loader_tb.sv``
+   * - R3
+     - With a one-cycle acknowledge and a registered request, read R1 is registered at edge 1,
+       acknowledged at edge 2 and still on the pins at edge 3, so it is served again and
+       acknowledged at edge 4. That acknowledge retires the next request R2 with R1's data.
+     - medium
+     - Four-phase handshake. ``reg_ack`` stays high until ``reg_req`` is seen low, and a new
+       request starts only after ``reg_ack`` has fallen.
+     - ``test=regs``, ``tfm_regs_tb.sv``
+   * - R4
+     - The FIFO is full with write pointer 11 and read pointer 3. ``rst_n`` pulses and clears
+       the read pointer while the write side keeps 11, so the read side sees more beats than
+       the FIFO holds and replays stale entries out of order.
+     - medium
+     - The write side is held in reset by either reset, and the read side clears its pointer in
+       the reset handshake, so both pointers are zero before the next beat.
+     - ``test=core_reset``, ``test=acq_reset``
+   * - R5
+     - A core of 2,834 x 1,889 um at 53% and 3:2. Row T with both column gaps needs
+       3 x 784.48 + 2 x 100 = 2,553 um, but only 2,256 um lie between the 250 um and 325 um
+       strips.
+     - high
+     - Table 0 ends at the ds/hs gap and tables 1 and 2 abut east of it, which leaves about
+       150 um and 230 um of the strips beside row T.
+     - ``scripts/check_floorplan.tcl``
+   * - R6
+     - An H-tree rooted at the core centre starts on table 1, and its second-level drops at
+       x of about 708 and 2,125 um fall over macro columns, where Metal2 and Metal4 are blocked
+       and TopMetal1 is the grid.
+     - medium
+     - Root in the ds/hs gap beside row T, horizontal spines on Metal5 in the bands and
+       channels, vertical drops only in the gaps and strips, taps balanced by delay.
+     - Clock-tree run with the insertion and skew script. Open, not yet run.
+   * - R7
+     - About 3,700 tie cells on tied macro pins and 900 to 1,700 hold cells come on top of the
+       25,000 to 32,000 logic cells, and the estimate left them out.
+     - medium
+     - The budget counts ties and hold cells apart, and ties may be shared up to the fanout
+       limit.
+     - First synthesis run record in ``runs/``
+   * - R8
+     - Both lanes walked their cell columns top to bottom. The first cell of each column needs
+       24 table reads in 16 cycles, which stalls about 8 cycles four times a pair, so a frame
+       takes about 140,300 cycles against 132,200.
+     - high
+     - Serpentine cell order, so every cell but the pair's first needs 12 reads for both lanes
+       (396 per pair). The next pair's first cell is prefetched into a second node set. The
+       ping-pong hand-over is scheduled from the pair counter.
+     - ``tfm_delay_interp_tb.sv`` (fails above 512 read slots per pair), ``test=workload``
+       (``frame_cycles``)
+   * - RV2-1
+     - ``acq_rst_n`` falls shortly before a ``clk`` edge at which the loader takes a beat. The
+       plan's clk-side synchronizer cleared the read pointer and the loader's registers
+       asynchronously, off any timed path, so the pointer could go metastable and the
+       SRAM-facing registers could change inside the macros' hold window.
+     - high
+     - ``acq_rst_n`` reaches no clk-side flop. It resets only the write side, and the clk side
+       clears its read pointer synchronously in the ``wr_ready`` and ``clear_ack`` handshake.
+     - ``test=acq_reset``, ``tfm_loader_tb.sv``
+   * - RV2-2
+     - ``rst_n`` falls 0.2 ns after the edge at which a table word is written. The address flops
+       clear within the macro's hold time, so the write can land partly in word 0. The tables
+       survive the reset, so the damage stays unnoticed.
+     - high
+     - Every flop that drives an SRAM pin is reset by ``rst_core_n``, which asserts on a clock
+       edge, so its reset is an ordinary timed path.
+     - ``test=core_reset`` (tables read back after the reset), reset recovery and removal in
+       sign-off timing
+   * - RV2-3
+     - The host writes slices 0 to 4, then ``rst_n`` pulses while its slice-5 write is on the
+       pins. The reset clears the staged slices, the request is served after the release and
+       commits slice 5 with 160 zero bits to word 0.
+     - medium
+     - A slice-5 write commits only if slices 0 to 4 have each been written since the last
+       commit or core reset. Otherwise it is rejected and sets WRITE_REJECTED.
+     - ``test=core_reset``, ``tfm_regs_tb.sv``
+   * - RV2-4
+     - RUN is set and the stream is idle, so BUSY is low and the plan accepts settings. A
+       GATE_START_DS write and a tuser beat arrive in the same cycle, and the frame latches the
+       old or the new gate by a one-cycle race. A table write in the same window is not latched
+       at all and changes the nodes under the frame.
+     - medium
+     - Settings and table writes are rejected while RUN or BUSY is set, and nothing is latched
+       per frame.
+     - ``test=settings``, ``tfm_regs_tb.sv``
+   * - RV2-5
+     - RUN is cleared while a frame is loading, and a tuser arrives in mid-frame. One plan rule
+       takes it as beat 0 of a new frame, another forbids new frames without RUN, and neither
+       says what happens to the loading frame.
+     - medium
+     - The tuser beat always aborts the loading frame and sets FRAMING_ERROR. It starts a new
+       frame only if RUN is set, and otherwise waits at the FIFO head.
+     - ``test=framing``, ``tfm_loader_tb.sv``
+   * - D1
+     - The FIFO holds no beat, both pointers are at 5 and ``acq_rst_n`` falls just before a
+       ``clk`` edge. The write pointer and ``wr_ready`` clear together but cross in separate
+       synchronizers, and the pointer's can resolve one edge earlier. The clk side then sees a
+       mix of 5 and 0 (Gray 0110, which is 4), so the FIFO looks full of beats while
+       ``wr_ready`` still looks high, and it takes a stale beat. A stale tuser starts a frame, and a stale tlast can complete one, which an
+       abort then no longer touches.
+     - medium
+     - The clk side takes no beat while it sees ``wr_ready`` low, and the write pointer is
+       cleared by the acquisition ``rst_core_n``, two ``acq_clk`` edges after ``wr_ready``.
+     - Review of ``tfm_loader``. RTL simulation cannot show it, because its synchronizers
+       never resolve late. Open until the loader follows it.
+   * - D2
+     - The plan sets ACQ_RESET whenever the clk side sees ``wr_ready`` low while the core is
+       out of reset. After ``rst_n`` alone the write side was reset too, so the clk side sees
+       ``wr_ready`` low as soon as it leaves reset and sets ACQ_RESET, although no acquisition
+       reset happened.
+     - low
+     - ACQ_RESET is set only by a fall of the synchronized ``wr_ready`` while the core is out
+       of reset.
+     - ``test=core_reset``, which must check STATUS after the reset without masking ACQ_RESET
+   * - D3
+     - The plan balances all nine chains within 10%, but chain 8 can hold only the
+       ``acq_clk`` flops, about 560. With 8,000 clk flops chains 0 to 7 carry 1,000 each and
+       chain 8 is 44% shorter.
+     - low
+     - Chains 0 to 7 are balanced within 10% of each other, and chain 8 is no longer than them.
+       The longest chain sets the shift time.
+     - The CI scan check
+   * - D4
+     - The sink holds ``out_tready`` low for a whole frame. The last two beats of frame N wait
+       in the skid buffer when frame N + 1's last accumulate write is performed, so its first
+       beat cannot reach the port within 7 cycles.
+     - low
+     - The bound applies once the previous frame's last beat has been taken, and the assertion
+       in ``tfm_fusion`` counts only then.
+     - ``test=backpressure``
+   * - D5
+     - If the placer keeps the table staging register and the read-slice select with the
+       register decode above row T, 192 write bits, 192 read bits and about 50 token bits cross
+       row T. The ds/hs gap has about 416 vertical tracks on Metal2 and Metal4.
+     - low
+     - The staging register and the read-slice select are placed south of row T, so that one
+       32-bit slice crosses each way.
+     - Global routing of the first full run. Open.
