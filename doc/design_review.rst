@@ -93,7 +93,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        SRAM-facing registers could change inside the macros' hold window.
      - high
      - ``acq_rst_n`` reaches no clk-side flop. It resets only the write side, and the clk side
-       clears its read pointer synchronously in the ``wr_ready`` and ``clear_ack`` handshake.
+       clears its read pointer synchronously in the reset handshake.
      - ``test=acq_reset``, ``tfm_loader_tb.sv``
    * - RV2-2
      - ``rst_n`` falls 0.2 ns after the edge at which a table word is written. The address flops
@@ -131,24 +131,26 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - ``test=framing``, ``tfm_loader_tb.sv``
    * - D1
      - The FIFO holds no beat, both pointers are at 5 and ``acq_rst_n`` falls just before a
-       ``clk`` edge. The write pointer and ``wr_ready`` clear together but cross in separate
-       synchronizers, and the pointer's can resolve one edge earlier. The clk side then sees a
-       mix of 5 and 0 (Gray 0110, which is 4), so the FIFO looks full of beats while
-       ``wr_ready`` still looks high, and it takes a stale beat. A stale tuser starts a frame, and a stale tlast can complete one, which an
-       abort then no longer touches.
+       ``clk`` edge. If the write pointer were cleared together with the open flag, the two
+       would cross in separate synchronizers and the pointer's could resolve one edge earlier.
+       The read side would then see a mix of 5 and 0 (Gray 0110, which is 4), so the FIFO would
+       look full of beats while the flag still looked open, and it would take a stale beat. A
+       stale tuser starts a frame, and a stale tlast can complete one, which an abort then no
+       longer touches.
      - medium
-     - The clk side takes no beat while it sees ``wr_ready`` low, and the write pointer is
-       cleared by the acquisition ``rst_core_n``, two ``acq_clk`` edges after ``wr_ready``.
-     - Review of ``tfm_loader``. RTL simulation cannot show it, because its synchronizers
-       never resolve late. Open until the loader follows it.
+     - The write pointer has no reset. The write side clears it on ``acq_clk`` once it sees
+       ``clear_ack`` and opens two edges later, and the read side takes no beat while it sees
+       the write side closed.
+     - Review of ``tfm_async_fifo``. RTL simulation cannot show the race, because its
+       synchronizers never resolve late.
    * - D2
-     - The plan sets ACQ_RESET whenever the clk side sees ``wr_ready`` low while the core is
-       out of reset. After ``rst_n`` alone the write side was reset too, so the clk side sees
-       ``wr_ready`` low as soon as it leaves reset and sets ACQ_RESET, although no acquisition
-       reset happened.
+     - The plan sets ACQ_RESET whenever the clk side sees the write side closed while the core
+       is out of reset. After ``rst_n`` alone the write side was reset too, so the clk side sees
+       it closed as soon as it leaves reset and sets ACQ_RESET, although no acquisition reset
+       happened.
      - low
-     - ACQ_RESET is set only by a fall of the synchronized ``wr_ready`` while the core is out
-       of reset.
+     - ACQ_RESET is set only by a fall of the synchronized open flag. After a core reset the
+       read side starts with the flag low, so it sees no fall.
      - ``test=core_reset``, which must check STATUS after the reset without masking ACQ_RESET
    * - D3
      - The plan balances all nine chains within 10%, but chain 8 can hold only the
@@ -163,8 +165,8 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        in the skid buffer when frame N + 1's last accumulate write is performed, so its first
        beat cannot reach the port within 7 cycles.
      - low
-     - The bound applies once the previous frame's last beat has been taken, and the assertion
-       in ``tfm_fusion`` counts only then.
+     - The bound applies once the previous frame's last beat has been taken. The assertion in
+       ``tfm_fusion`` passes while an older beat waits at the port, so it cannot misfire.
      - ``test=backpressure``
    * - D5
      - If the placer keeps the table staging register and the read-slice select with the

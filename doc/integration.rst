@@ -64,8 +64,8 @@ Pins and layers
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks those layers over it. The
 supply pins are the vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch across the whole
-block, with a VDD and a VSS strap in every pitch. The block puts nothing on TopMetal2. The chip's TopMetal2 grid
-runs over the block and connects down to the TopMetal1 straps.
+block, with a VDD and a VSS strap in every pitch. The block puts nothing on TopMetal2. The
+chip's TopMetal2 grid runs over the block and connects down to the TopMetal1 straps.
 
 Clocks
 ------
@@ -76,8 +76,8 @@ run at 20 MHz.
 
 The ``clk`` tree is built so that the insertion delay from the ``clk`` pin is at most 3.0 ns at
 every flop and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits
-on the same chip tree, balance to the block. The Liberty model includes the insertion delay in its port
-timing.
+on the same chip tree, balance to the block. The Liberty model includes the insertion delay in
+its port timing.
 
 The block's port timing assumes an input and output delay outside it of 9.0 ns on the
 acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output

@@ -423,8 +423,8 @@ values and sets RUN again.
 A frame begins when the engine accepts its tuser beat, which it does only while RUN is set. BUSY
 is set in the cycle after that and stays set while any frame is being loaded, accumulated or
 drained. It falls at most 4 cycles after the last output handshake of the last frame in flight,
-or at the end of an abort. With the handshake of beat 1023 of a frame, FRAME_DONE is set and FRAME_COUNT
-increments, both at most 4 cycles later.
+or at the end of an abort. With the handshake of beat 1023 of a frame, FRAME_DONE is set and
+FRAME_COUNT increments, both at most 4 cycles later.
 
 A frame goes through these phases, and two frames can overlap at the boundary.
 
@@ -471,7 +471,7 @@ the next tuser. A discarded frame produces no output beat, no FRAME_DONE and no 
    * - loading
      - the frame finishes and is sent
      - no effect
-     - frame discarded, BUSY falls within 64 cycles of ``reg_ack`` unless a drain is in progress
+     - frame discarded, BUSY falls within 600 cycles of ``reg_ack`` unless a drain is in progress
    * - accumulating
      - the frame finishes and is sent
      - no effect
@@ -597,9 +597,9 @@ Resets
 Both resets are asynchronous and active low. While the core is in reset ``reg_ack``,
 ``reg_irq``, ``out_tvalid`` and ``acq_tready`` are low. ``acq_tready`` is also low while
 ``acq_rst_n`` is low, and it stays low after either reset until the two halves of the input FIFO
-have agreed that both are empty. It rises within 12 ``acq_clk`` cycles after the later reset
-rises, and then follows the FIFO's fill level as usual, provided both clocks run and each reset was held low for at least 4 cycles of its own
-clock.
+have agreed that both are empty. It rises within 16 ``acq_clk`` cycles after the later reset
+rises, and then follows the FIFO's fill level as usual, provided both clocks run and each reset
+was held low for at least 4 cycles of its own clock.
 
 The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises. A core reset
 clears every register to its reset value (RUN included), every frame in flight, the staged table
@@ -645,7 +645,7 @@ the reset cleared the record of written slices.
    * - draining
      - the drain continues, and ACQ_RESET is set
    * - register port
-     - not affected, during the reset or after it. ACQ_RESET is set at most 4 ``clk`` cycles
+     - not affected, during the reset or after it. ACQ_RESET is set at most 6 ``clk`` cycles
        after ``acq_rst_n`` falls.
    * - after release
      - the engine is outside a frame, so beats are discarded until the next tuser beat

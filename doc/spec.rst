@@ -155,9 +155,9 @@ into a second node register set during the current pair (``prefetch_req`` and
 
 In every cycle of a slot the interpolator sends each lane one pixel token. It carries the lane
 pixel address 32 (x mod 16) + y, the three 13-bit mode delays, the buffer half, and the
-first-pair and last-pixel flags. When RUN and BUSY are both clear the interpolator issues no reads of its own and
-serves the register port's table reads and writes instead. Read data is returned two cycles
-after the request.
+first-pair and last-pixel flags. When RUN and BUSY are both clear the interpolator issues no
+reads of its own and serves the register port's table reads and writes instead. Read data is
+returned two cycles after the request.
 
 Accumulator lanes
 ~~~~~~~~~~~~~~~~~
@@ -183,9 +183,11 @@ Fusion and column tracker
 
 After the frame's last accumulate write, fusion reads the 1,024 pixels in column-major order.
 Each beat reads the three banks of the lane that owns the column. The 24 x 16 gain multipliers
-take two stages, followed by the magnitude compare, the candidate check and the column tracker.
-``out_tready`` loads only a two-entry skid buffer at the output, and the fusion pipeline advances
-only while that buffer has room.
+take two stages (two 24 x 8 partial products per mode, then sum, shift and saturate), followed by
+the select, the candidate check and the column tracker. Reads are issued against credits for an
+eight-entry beat FIFO, so the datapath never stalls, and ``out_tready`` loads only a two-entry
+skid buffer at the port. The gains and threshold are copied into flops next to the multipliers,
+because the register block sits across the die.
 
 The host interface tags each frame with the encoder position at a fixed offset, so the latency
 is bounded. The first beat's ``out_tvalid`` rises at most 7 cycles after the clock edge at which
@@ -243,9 +245,15 @@ bench checks them with gate starts 0 and 256.
 presented in cycle F_(j-1) + 12 + 511, which is at most F_j + 11. The first write of pair j + 1
 needs sample 1 at least, consumed no earlier than F_j + 1, so it is presented no earlier than
 F_j + 13. A write one cycle after the read, in F_j + 12, would already be safe, so the relation
-holds with one cycle to spare. The same bound holds after an abort, because the interpolator
-stops sending tokens in the abort cycle and the reads already in the lanes are presented within
-T_RD cycles.
+holds with one cycle to spare.
+
+An abort does not stop the slot in progress. It runs to its end with its sums discarded, and the
+next frame's first slot starts no earlier than 512 cycles after it, so its first-pair writes
+overwrite every discarded sum. A write of the next frame may land in the half that the discarded
+slot still reads, which is harmless because those reads feed only discarded sums. BUSY stays set
+until the discarded slot has ended. The interpolator gives the register port's table accesses
+priority over its own reads, so a table access must not meet a running slot, even a discarded
+one.
 
 *Writes land before the first read of their own slot.* The last sample any mode uses is sample
 G_m + 255, at most 511, and the loader consumes sample 511 in the cycle of ``pair_done``. The
@@ -338,40 +346,42 @@ Resets
    * - ``rst_out_n``
      - at once, asynchronously
      - two edges after the input rises
-     - ``reg_ack``, ``reg_irq``, ``out_tvalid``, ``acq_tready``, ``wr_ready``
+     - ``reg_ack``, ``reg_irq``, ``out_tvalid``, ``acq_tready``, ``write_open``
    * - ``rst_core_n``
      - two edges after ``rst_out_n``
      - two edges after ``rst_out_n``
      - every flop that drives an SRAM pin, and all engine state
 
 ``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset, so it asserts synchronously
-to the clock. We do this for the SRAM-facing logic because an asynchronous assertion can clear an
-address, data or enable flop a fraction of a nanosecond after an edge, inside the macro's input
-hold window (about 0.35 to 0.46 ns at the fast corner for ordinary slews). A write in flight could then land on a mix of
-the old and new address. The tables and sums are kept across a core reset, so such a corrupted
-word would not be noticed. With the synchronous assertion the reset is an ordinary timed path.
-The port-facing flops use ``rst_out_n`` so that no port accepts a transfer while the logic behind
-it is in reset. Note that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert.
+to the clock. We do this for the SRAM-facing logic because an asynchronous assertion can clear
+an address, data or enable flop a fraction of a nanosecond after an edge, inside the macro's
+input hold window (about 0.35 to 0.46 ns at the fast corner for ordinary slews). A write in
+flight could then land on a mix of the old and new address. The tables and sums are kept across
+a core reset, so such a corrupted word would not be noticed. With the synchronous assertion the
+reset is an ordinary timed path. The port-facing flops use ``rst_out_n`` so that no port accepts
+a transfer while the logic behind it is in reset. Note that ``clk`` must run while ``rst_n`` is
+low for ``rst_core_n`` to assert.
 
 ``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
 ``acq_rst_n & rst_n``, so the FIFO write side is held in reset by either reset. The clk side is
 never cleared asynchronously by ``acq_rst_n``. Instead the two sides agree through a handshake.
 
-#. The write side's flag ``wr_ready`` is cleared at once by ``rst_out_n`` of ``u_reset_acq``,
-   and the write pointer two ``acq_clk`` edges later by its ``rst_core_n``. ``wr_ready`` is
-   synchronized to ``clk``.
-#. While the clk side sees ``wr_ready`` low it takes no beat, aborts the frame being loaded,
-   clears its read pointer synchronously and raises ``clear_ack``. If it saw ``wr_ready`` fall
-   while the core was out of reset it also sets STATUS.ACQ_RESET.
-#. ``clear_ack`` is synchronized to ``acq_clk``. When the released write side sees it, it sets
-   ``wr_ready`` and may raise ``acq_tready``.
-#. The clk side sees ``wr_ready`` high and drops ``clear_ack``.
+#. The reset clears the write side's open flag (``write_open``) at once, which closes
+   ``acq_tready``. The flag is synchronized to ``clk``.
+#. While the read side sees the flag low it takes no beat, holds its read pointer at zero and
+   raises ``clear_ack``. A fall of the synchronized flag is reported to the loader
+   (``write_reset``), which aborts the frame being loaded and sets STATUS.ACQ_RESET.
+#. ``clear_ack`` is synchronized to ``acq_clk``. Once out of reset, the write side sees it,
+   clears its write pointer on ``acq_clk`` and sets ``write_open`` two edges later.
+#. The read side sees the flag high and drops ``clear_ack``.
 
-Both pointers are zero before any beat is written. The write pointer is cleared late on
-purpose. Its bits pass through their own synchronizers, and if it were cleared together with
-``wr_ready``, the clk side could see part of the pointer jump one edge before it sees
-``wr_ready`` fall and take a stale beat. Two ``acq_clk`` edges (40 ns) are far more than the one
-clk cycle by which the two synchronizers can differ. The handshake also runs after a core reset,
+Both pointers are zero before any beat is written. The write pointer has no reset on purpose.
+Clearing it with the reset would change several Gray bits at once, and because the pointer and
+the open flag cross in separate synchronizers, the read side could see part of that jump one
+edge before it sees the flag fall and take a stale beat. Cleared on ``acq_clk`` two edges before
+the flag opens, the zeroed pointer has settled in the ``clk`` domain before the open flag can be
+seen there. After a core reset the read side starts with the flag low, so it sees no fall and
+does not set ACQ_RESET. The handshake also runs after a core reset,
 which resets the write side through ``u_reset_acq``. A core reset clears all registers and every
 frame in flight and keeps the SRAM contents, tables included. In scan_shift ``test_mode``
 bypasses both synchronizers, so the reset ports reach the flops directly.
@@ -439,7 +449,7 @@ synchronizers. They get a bound of ``set_max_delay 8.0`` with ``-ignore_clock_la
 of an input budget, and no hold check, in both modes.
 
 The clock crossings are the Gray pointers, the FIFO data and the reset handshake flags
-(``wr_ready`` and ``clear_ack``). Each is bounded by ``set_max_delay 8.0`` with
+(``write_open`` and ``clear_ack``). Each is bounded by ``set_max_delay 8.0`` with
 ``-ignore_clock_latency``, and its hold check is cut. The bound is below one clk period at
 120 MHz, so the pointer bits arrive within one sampling period of each other and the FIFO data is
 settled before the pointer that announces it has passed its synchronizer.
