@@ -189,13 +189,11 @@ eight-entry beat FIFO, so the datapath never stalls, and ``out_tready`` loads on
 skid buffer at the port. The gains and threshold are copied into flops next to the multipliers,
 because the register block sits across the die.
 
-The host interface tags each frame with the encoder position at a fixed offset, so the latency
-is bounded. The first beat's ``out_tvalid`` rises at most 7 cycles after the clock edge at which
-the last accumulate write is performed. Fusion's clock gate opens a cycle before its first read,
-using ``acc_last_write``. A likely chain is a bank read in the first cycle after the write, data
-at fusion two cycles later, two multiplier stages, one stage for fusion and flags and the output
-register. The bound assumes the previous frame's last beat has been taken, and an assertion in
-``tfm_fusion`` checks it.
+The latency is bounded because the host interface tags each frame with the encoder position at a
+fixed offset. The first beat's ``out_tvalid`` rises at most 7 cycles after the clock edge at
+which the last accumulate write is performed, provided the previous frame's last beat has been
+taken. Fusion starts on ``acc_last_write``, and its clock gate opens in that cycle, one cycle
+before the first bank read. An assertion in ``tfm_fusion`` checks the bound.
 
 Sequencer and register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,14 +245,6 @@ needs sample 1 at least, consumed no earlier than F_j + 1, so it is presented no
 F_j + 13. A write one cycle after the read, in F_j + 12, would already be safe, so the relation
 holds with one cycle to spare.
 
-An abort does not stop the slot in progress. It runs to its end with its sums discarded, and the
-next frame's first slot starts no earlier than 512 cycles after it, so its first-pair writes
-overwrite every discarded sum. A write of the next frame may land in the half that the discarded
-slot still reads, which is harmless because those reads feed only discarded sums. BUSY stays set
-until the discarded slot has ended. The interpolator gives the register port's table accesses
-priority over its own reads, so a table access must not meet a running slot, even a discarded
-one.
-
 *Writes land before the first read of their own slot.* The last sample any mode uses is sample
 G_m + 255, at most 511, and the loader consumes sample 511 in the cycle of ``pair_done``. The
 last write is therefore presented no later than ``pair_done`` + 12. Slot j + 1 starts no earlier
@@ -265,6 +255,14 @@ T_WR = T_RD, the relation holds at every gate start and every stream rate.
 With ds at G = 0 and hs at G = 256 both bounds are reached in the same pair, one at the start of
 the load and one at the end. This is why the hand-over is scheduled from the pair counter and not
 through handshake flags, which would add a registered cycle on one side or the other.
+
+An abort does not stop the slot in progress. It runs to its end with its sums discarded, and the
+next frame's first slot starts no earlier than 512 cycles after it, so its first-pair writes
+overwrite every discarded sum. A write of the next frame may land in the half that the discarded
+slot still reads, which is harmless because those reads feed only discarded sums. BUSY stays set
+until the discarded slot has ended. The interpolator gives the register port's table accesses
+priority over its own reads, so a table access must not meet a running slot, even a discarded
+one.
 
 Zero bubble
 ~~~~~~~~~~~
@@ -360,7 +358,8 @@ flight could then land on a mix of the old and new address. The tables and sums 
 a core reset, so such a corrupted word would not be noticed. With the synchronous assertion the
 reset is an ordinary timed path. The port-facing flops use ``rst_out_n`` so that no port accepts
 a transfer while the logic behind it is in reset. Note that ``clk`` must run while ``rst_n`` is
-low for ``rst_core_n`` to assert.
+low for ``rst_core_n`` to assert. The acquisition side drives no SRAM pin and uses only its
+``rst_out_n``.
 
 ``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
 ``acq_rst_n & rst_n``, so the FIFO write side is held in reset by either reset. The clk side is
@@ -381,10 +380,10 @@ the open flag cross in separate synchronizers, the read side could see part of t
 edge before it sees the flag fall and take a stale beat. Cleared on ``acq_clk`` two edges before
 the flag opens, the zeroed pointer has settled in the ``clk`` domain before the open flag can be
 seen there. After a core reset the read side starts with the flag low, so it sees no fall and
-does not set ACQ_RESET. The handshake also runs after a core reset,
-which resets the write side through ``u_reset_acq``. A core reset clears all registers and every
-frame in flight and keeps the SRAM contents, tables included. In scan_shift ``test_mode``
-bypasses both synchronizers, so the reset ports reach the flops directly.
+does not set ACQ_RESET. The handshake also runs after a core reset, which resets the write side
+through ``u_reset_acq``. A core reset clears all registers and every frame in flight and keeps
+the SRAM contents, tables included. In scan_shift ``test_mode`` bypasses both synchronizers, so
+the reset ports reach the flops directly.
 
 Clocks and constraints
 ----------------------
@@ -627,22 +626,16 @@ Budgets
    * - SRAM input hold
      - About 0.35 to 0.46 ns at the fast corner and 0.85 to 1.1 ns at the slow corner on address
        and data. Each 2P macro has 54 driven inputs and each table 75, about 870 pins with one or
-       two delay cells each.
-   * - Fusion multiply
-     - 24 x 16 bits in two stages.
-   * - Crossings
-     - ``set_max_delay 8.0`` with ``-ignore_clock_latency``, hold cut, on Gray pointers, FIFO
-       data and reset handshake flags.
+       two delay cells each. The kit's fast SRAM models are characterized at -55 C, against -40 C
+       for the standard cells, and we use them as they are.
    * - Cells
      - About 25,000 to 32,000 logic cells at two lanes, set by trial synthesis. On top come the
        tie cells on tied macro pins (3,690 pins, shared up to the fanout limit) and on tied
        flop resets, and 900 to 1,700 hold cells.
    * - Frame
-     - 131,072 accumulate cycles, 1,024 drain cycles, at most 132,200 cycles.
-   * - Fusion latency
-     - At most 7 cycles from the last accumulate write to the first ``out_tvalid``.
+     - 131,072 accumulate and 1,024 drain cycles leave 104 cycles of fill under 132,200.
    * - Static IR drop
-     - 2% of the supply on each rail.
+     - 24 mV (2%) per rail, about 0.14 ohm from the pins to the worst point.
 
 Pixel lanes
 -----------
