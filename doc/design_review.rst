@@ -52,7 +52,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - medium
      - The write side is held in reset by either reset, and the read side clears its pointer in
        the reset handshake, so both pointers are zero before the next beat.
-     - ``test=core_reset``, ``test=acq_reset``
+     - ``test=core_reset``, ``test=acq_reset``, ``tfm_loader_tb.sv``
    * - R5
      - A core of 2,834 x 1,889 um at 53% and 3:2. Row T with both column gaps needs
        3 x 784.48 + 2 x 100 = 2,553 um, but only 2,256 um lie between the 250 um and 325 um
@@ -167,7 +167,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - low
      - The bound applies once the previous frame's last beat has been taken. The assertion in
        ``tfm_fusion`` passes while an older beat waits at the port, so it cannot misfire.
-     - ``test=backpressure``
+     - ``tfm_fusion_tb.sv``, ``test=backpressure``
    * - D5
      - If the placer keeps the table staging register and the read-slice select with the
        register decode above row T, 192 write bits, 192 read bits and about 50 token bits cross
