@@ -1,11 +1,11 @@
 Trevally-TFM design review
 ==========================
 
-The plan was reviewed against the specification before design work began, and the fixed plan
-was reviewed a second time. Each finding was shown with a concrete failing case. The table gives
-the failing case, its severity, the fix now in the design and the test or run that covers it.
-Rows R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are
-faults we found while writing the specification.
+The plan was reviewed against the specification before design work began, and the fixed plan was
+reviewed a second time. Each finding was shown with a concrete failing case. The table gives the
+failing case, its severity, the fix now in the design and the test or run that covers it. Rows
+R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
+we found while writing the specification.
 
 Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit/``.
 

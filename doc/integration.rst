@@ -3,9 +3,9 @@ Trevally-TFM integration notes
 
 Trevally-TFM is delivered as one flat hard block, ``trevally_tfm``, placed between the
 acquisition front end and the host interface. It contains its 15 SRAM macros, its own power grid
-up to TopMetal1 and its own clock trees. The core is about 2,834 x 1,889 um with a 10.08 um margin
-on every side, so the die is about 2,854 x 1,909 um. The exact outline is the one in the LEF
-abstract. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
+up to TopMetal1 and its own clock trees. The core is about 2,834 x 1,889 um with a 10.08 um
+margin on every side, so the die is about 2,854 x 1,909 um. The exact outline is the one in the
+LEF abstract. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
 
 Two databases are released. The base closes at 115 MHz, and the 120 MHz database is derived from
 it by timing ECO rounds that keep its pins, outline and power grid, so the chip floorplan does
@@ -35,9 +35,9 @@ Views
      - one file per mode, func and scan_shift
 
 The views are built by make from a clean checkout and the installed tools, and they are never
-committed. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that the
-SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C, and
-the fast corner uses them as they are.
+committed. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
+the SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C,
+and the fast corner uses them as they are.
 
 Pins and layers
 ---------------
@@ -70,9 +70,9 @@ chip's TopMetal2 grid runs over the block and connects down to the TopMetal1 str
 Clocks
 ------
 
-``clk`` runs at 115 MHz in the base and 120 MHz in the release. ``acq_clk`` runs at 50 MHz and is
-asynchronous to ``clk``, and all crossings between them are inside the block. In scan shift both
-run at 20 MHz.
+``clk`` runs at 115 MHz in the base and 120 MHz in the release. ``acq_clk`` runs at 50 MHz and
+is asynchronous to ``clk``, and all crossings between them are inside the block. In scan shift
+both run at 20 MHz.
 
 The ``clk`` tree is built so that the insertion delay from the ``clk`` pin is at most 3.0 ns at
 every flop and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits
@@ -80,9 +80,9 @@ on the same chip tree, balance to the block. The Liberty model includes the inse
 its port timing.
 
 The block's port timing assumes an input and output delay outside it of 9.0 ns on the
-acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output
-stream. Every input is assumed to be driven like sg13g2_buf_2, and every output to see 20 fF.
-The chip must meet its own side of these budgets.
+acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output stream.
+Every input is assumed to be driven like sg13g2_buf_2, and every output to see 20 fF. The chip
+must meet its own side of these budgets.
 
 Resets
 ------
@@ -117,6 +117,6 @@ Frame tagging
 -------------
 
 The host interface tags each frame with the encoder position at a fixed offset. The first output
-beat of a frame leaves at most 7 ``clk`` cycles after the frame's last accumulate write, provided
-the host has taken the previous frame's last beat. A frame takes at most 132,200 ``clk`` cycles
-in sustained streaming with ``out_tready`` held high.
+beat of a frame leaves at most 7 ``clk`` cycles after the frame's last accumulate write,
+provided the host has taken the previous frame's last beat. A frame takes at most 132,200
+``clk`` cycles in sustained streaming with ``out_tready`` held high.

@@ -241,8 +241,8 @@ Register map
 ~~~~~~~~~~~~
 
 ``reg_addr`` is a byte address and every register is 32 bits wide. ``reg_addr[1:0]`` is ignored
-and bits 15:2 are fully decoded. Unused bits read 0 and writes to them are ignored. A read of any
-other address returns 0, and a write to one is acknowledged and has no effect.
+and bits 15:2 are fully decoded. Unused bits read 0 and writes to them are ignored. A read of
+any other address returns 0, and a write to one is acknowledged and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +400,10 @@ nothing per frame, so they may only change while no frame can be in flight.
 The delay tables are written one 192-bit word at a time through six 32-bit slices. A write of
 slice 0 to 4 stages the slice. A write of slice 5 commits {slice 5, staged slices 4 to 0} to the
 word at TABLE_ADDR, and TABLE_ADDR then increments by one, wrapping from 255 to 0. Slices 0 to 4
-may be written in any order and more than once, and the last value counts. A slice-5 write commits
-only if slices 0 to 4 have each been written since the last commit or core reset. Otherwise it is
-acknowledged, nothing is committed, the staged slices are kept and WRITE_REJECTED is set. A commit
-clears the record of written slices.
+may be written in any order and more than once, and the last value counts. A slice-5 write
+commits only if slices 0 to 4 have each been written since the last commit or core reset.
+Otherwise it is acknowledged, nothing is committed, the staged slices are kept and
+WRITE_REJECTED is set. A commit clears the record of written slices.
 
 A read of slice j returns bits 32j+31:32j of the word stored at TABLE_ADDR. It is a real table
 read, it does not return the staged slices and it does not change TABLE_ADDR. The word layout is
@@ -453,8 +453,9 @@ RUN and ABORT
 Clearing RUN stops new frames and lets every frame in flight finish, including one that is still
 loading. Setting RUN lets the next tuser beat start a frame. ABORT discards every frame that is
 loading or accumulating, lets a drain in progress finish, and leaves RUN as written in the same
-CTRL write (0x3 aborts and keeps running, 0x2 aborts and stops). The engine then drops beats until
-the next tuser. A discarded frame produces no output beat, no FRAME_DONE and no FRAME_COUNT step.
+CTRL write (0x3 aborts and keeps running, 0x2 aborts and stops). The engine then drops beats
+until the next tuser. A discarded frame produces no output beat, no FRAME_DONE and no
+FRAME_COUNT step.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +492,8 @@ Beats
 ~~~~~
 
 The stream is AXI4-Stream on ``acq_clk``. A beat is transferred at a rising edge with
-``acq_tvalid`` and ``acq_tready`` both high. Beat b of an A-scan (b = 0 to 127) carries samples 4b
-to 4b + 3, each a 16-bit two's complement value.
+``acq_tvalid`` and ``acq_tready`` both high. Beat b of an A-scan (b = 0 to 127) carries samples
+4b to 4b + 3, each a 16-bit two's complement value.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +524,8 @@ Framing rules
 ~~~~~~~~~~~~~
 
 The engine checks every beat against these rules. "Aborts" below means the frame that is loading
-is discarded, with its accumulation. A frame whose 256 A-scans are all loaded is never touched by
-the stream.
+is discarded, with its accumulation. A frame whose 256 A-scans are all loaded is never touched
+by the stream.
 
 .. list-table::
    :header-rows: 1
@@ -580,16 +581,18 @@ order, so beat 32x + y carries pixel column x, row y. ``out_tlast`` is 1 on beat
 Bits 29:19 are 0 on beats with y < 31 and on the last beat of a column without a candidate. The
 values follow the arithmetic in *Trevally-TFM specification*, Frame computation.
 
-Once ``out_tvalid`` is high it stays high, with ``out_tdata`` and ``out_tlast`` stable, until the
-beat is taken. ``out_tready`` may be low at any time and for any length. No beat is lost or
-repeated. Backpressure holds the drain, and the next frame's accumulation cannot start before the
-drain has read its last pixel, so a long stall stops the loader after the next frame's first
-A-scan, fills the input FIFO and lowers ``acq_tready``. The frame period then grows by the stall.
+Once ``out_tvalid`` is high it stays high, with ``out_tdata`` and ``out_tlast`` stable, until
+the beat is taken. ``out_tready`` may be low at any time and for any length. No beat is lost or
+repeated. Backpressure holds the drain, and the next frame's accumulation cannot start before
+the drain has read its last pixel, so a long stall stops the loader after the next frame's first
+A-scan, fills the input FIFO and lowers ``acq_tready``. The frame period then grows by the
+stall.
 
-With ``out_tready`` high and the stream supplying beats as fast as ``acq_tready`` allows, a frame
-takes at most 132,200 ``clk`` cycles from one frame's first output beat to the next. The first beat
-of a frame appears at most 7 cycles after the frame's last accumulate write, provided the previous
-frame's last beat has been taken. That bound is internal and is checked by an assertion.
+With ``out_tready`` high and the stream supplying beats as fast as ``acq_tready`` allows, a
+frame takes at most 132,200 ``clk`` cycles from one frame's first output beat to the next. The
+first beat of a frame appears at most 7 cycles after the frame's last accumulate write, provided
+the previous frame's last beat has been taken. That bound is internal and is checked by an
+assertion.
 
 Resets
 ------
@@ -603,9 +606,9 @@ was held low for at least 4 cycles of its own clock.
 
 The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises. A core reset
 clears every register to its reset value (RUN included), every frame in flight, the staged table
-slices and the record of written slices. It keeps the table contents and all other SRAM contents.
-An acquisition reset that begins while the core is in reset does not set ACQ_RESET, and a core
-reset alone never does.
+slices and the record of written slices. It keeps the table contents and all other SRAM
+contents. An acquisition reset that begins while the core is in reset does not set ACQ_RESET,
+and a core reset alone never does.
 
 .. list-table:: Core reset (``rst_n`` alone)
    :header-rows: 1

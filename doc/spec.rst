@@ -1,11 +1,11 @@
 Trevally-TFM specification
 ==========================
 
-Trevally-TFM is the total-focusing-method imaging engine of the girth-weld inspection ASIC.
-For every frame it takes a 16-element full-matrix capture, which is 256 transmit-receive pairs
-of one 512-sample A-scan each, and forms three images of a 32 x 32-pixel weld zone at 0.5 mm
-pitch. The images are direct shear (ds), half-skip off the pipe ID (hs) and shear-to-longitudinal
-mode conversion (mc). A pixel of one image is the sum, over all 256 pairs, of the linearly
+Trevally-TFM is the total-focusing-method imaging engine of the girth-weld inspection ASIC. For
+each frame it takes a 16-element full-matrix capture, which is 256 transmit-receive pairs of one
+512-sample A-scan each, and forms three images of a 32 x 32-pixel weld zone at 0.5 mm pitch. The
+images are direct shear (ds), half-skip off the pipe ID (hs) and shear-to-longitudinal mode
+conversion (mc). A pixel of one image is the sum, over all 256 pairs, of the linearly
 interpolated RF sample at the pixel's two-leg delay. After the last pair the three sums of each
 pixel are scaled by calibration gains, fused into one value, checked for a crack-tip signature
 and sent out on a 32-bit stream.
@@ -20,7 +20,7 @@ Frame computation
 
 Pair k has transmitter k / 16 and receiver k mod 16, and the stream delivers the pairs of a
 frame in the order k = 0 to 255. Pixel (x, y) has column x and row y, both 0 to 31. Every step
-below is bit exact, and the reference model and the RTL must agree on every bit.
+below is bit exact, and the reference model and the RTL must agree bit for bit.
 
 Delay tables
 ~~~~~~~~~~~~
@@ -44,17 +44,17 @@ Each is 13 bits, at most 8,190.
 Bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Pixel (x, y) lies in cell (x / 4, y / 4) with weights wx = x mod 4 and wy = y mod 4, in quarters.
-With D00, D10, D01 and D11 the mode delays at nodes (gx, gy), (gx+1, gy), (gx, gy+1) and
-(gx+1, gy+1), the pixel delay is::
+Pixel (x, y) lies in cell (x / 4, y / 4) with weights wx = x mod 4 and wy = y mod 4, in
+quarters. With D00, D10, D01 and D11 the mode delays at nodes (gx, gy), (gx+1, gy), (gx, gy+1)
+and (gx+1, gy+1), the pixel delay is::
 
    acc = (4-wx)(4-wy) D00 + wx (4-wy) D10 + (4-wx) wy D01 + wx wy D11
    d   = (acc + 8) >> 4
 
 ``acc`` is exact in 1/128 sample and fits in 17 bits. ``d`` is rounded half up to eighths of a
-sample and fits in 13 bits. For example, pixel (5, 10) has wx = 1 and wy = 2, so
-acc = 6 D00 + 2 D10 + 6 D01 + 2 D11. With D00 = 1000, D10 = 1010, D01 = 1004 and D11 = 1013 we get
-acc = 16,070 and d = 1,004.
+sample and fits in 13 bits. For example, pixel (5, 10) has wx = 1 and wy = 2, so acc = 6 D00 + 2
+D10 + 6 D01 + 2 D11. With D00 = 1000, D10 = 1010, D01 = 1004 and D11 = 1013 we get acc = 16,070
+and d = 1,004.
 
 Gate and sample interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,10 +67,10 @@ value. When 0 <= o < 2040 the lane takes w = o >> 3 (0 to 254) and f = o & 7 and
    s1 = sample[G_m + w + 1]
    v  = s0 + ((f * (s1 - s0)) >>> 3)
 
-where ``>>>`` is an arithmetic shift, which rounds towards minus infinity. Outside that range the
-contribution is zero. v always lies between s0 and s1, so it fits in 16 bits. For example, with
-G_m = 100 and d = 1,004 we get o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample 126 is
--1,001, then v = 1000 + floor(-8004 / 8) = -1.
+where ``>>>`` is an arithmetic shift, which rounds towards minus infinity. Outside that range
+the contribution is zero. Because v lies between s0 and s1, it fits in 16 bits. For example,
+with G_m = 100 and d = 1,004 we get o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample
+126 is -1,001, then v = 1000 + floor(-8004 / 8) = -1.
 
 Sums and fusion
 ~~~~~~~~~~~~~~~
@@ -82,18 +82,18 @@ Fusion scales each mode with its unsigned 4.12 gain (0x1000 is 1.0) and saturate
 
    p = sat16((sum * gain) >>> 12)
 
-sat16 clamps to -32,768 to 32,767. The magnitude of -32,768 is taken as 32,768. The fused value is
-the scaled value of largest magnitude, and ties go to ds, then hs, then mc. A pixel is a crack-tip
-candidate when the scaled ds and mc values both exceed THRESHOLD in magnitude and one is negative
-while the other is positive. The column tracker keeps, for each column, whether any pixel is a
-candidate and the first and last flagged row, and reports them on the column's last beat. The
-output beat format is given in *Trevally-TFM interface*.
+sat16 clamps to -32,768 to 32,767. The magnitude of -32,768 is taken as 32,768. The fused value
+is the scaled value of largest magnitude, and ties go to ds, then hs, then mc. A pixel is a
+crack-tip candidate when the scaled ds and mc values both exceed THRESHOLD in magnitude and one
+is negative while the other is positive. The column tracker keeps, for each column, whether any
+pixel is a candidate and the first and last flagged row, and reports them on the column's last
+beat. The output beat format is given in *Trevally-TFM interface*.
 
 Units
 -----
 
 The design has five kinds of unit. The SRAMs, clock gates and synchronizers sit behind wrappers,
-and every wrapper and unit is instantiated in the top ``trevally_tfm``.
+and all wrappers and units are instantiated in the top ``trevally_tfm``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ tuser). The write side runs on ``acq_clk`` and the read side on ``clk``, and the
 in Gray code through two-flop synchronizers. On the clk side a serializer splits each beat into
 four samples and the loader consumes at most one sample per cycle.
 
-For every sample i it forms the word {s[i+1], s[i]}, so a single 32-bit read later gives both
+For each sample i it forms the word {s[i+1], s[i]}. A single 32-bit read then gives both
 neighbours of an interpolation. For each mode it writes that word at word address i - G_m when
 G_m <= i <= G_m + 254. The write data is the same for all six sample buffers, while address and
 enable are per mode. A register stage next to each buffer carries the broadcast, and the
@@ -148,12 +148,12 @@ lanes.
 
 Each lane walks its 32 cells in a serpentine, down one cell column and up the next, and spends
 16 cycles on the 16 pixels of a cell. Every cell except the pair's first shares an edge with the
-cell before it and needs only two new nodes, which is six reads. Both lanes together need 12 reads
-per 16-cycle cell and 396 per 512-cycle pair. The 24 reads of the first cell of the next pair go
-into a second node register set during the current pair (``prefetch_req`` and
+cell before it and needs only two new nodes, which is six reads. Both lanes together need 12
+reads per 16-cycle cell and 396 per 512-cycle pair. The 24 reads of the first cell of the next
+pair go into a second node register set during the current pair (``prefetch_req`` and
 ``prefetch_ready``), and across a frame boundary only once the next frame has begun.
 
-In every cycle of a slot the interpolator sends each lane one pixel token. It carries the lane
+In each cycle of a slot the interpolator sends each lane one pixel token. It carries the lane
 pixel address 32 (x mod 16) + y, the three 13-bit mode delays, the buffer half, and the
 first-pair and last-pixel flags. When RUN and BUSY are both clear the interpolator issues no
 reads of its own and serves the register port's table reads and writes instead. Read data is
@@ -164,30 +164,30 @@ Accumulator lanes
 
 There is one ``tfm_lane`` per mode and pixel lane. A lane computes o from the token's delay and
 its mode's gate start. If o is in range it reads word 256 half + w of its sample buffer on port
-B, otherwise it issues no read but keeps the same timing. The read data goes straight into a flop
-at the macro pins, and the interpolation v follows in the next stages.
+B, otherwise it issues no read but keeps the same timing. The read data goes straight into a
+flop at the macro pins, and the interpolation v follows in the next stages.
 
 The sum of the pixel is read from the lane's accumulator bank on port B, v is added, and the
 result is written back on port A at the same address. In the first pair of a frame the lane
-writes v without reading. A pixel's address comes back only 512 cycles later, so no forwarding is
-needed. The lane raises ``acc_last_write`` in the cycle in which it presents the frame's last
-accumulate write at its bank pins.
+writes v without reading. No forwarding is needed because a pixel's address comes back only 512
+cycles later. The lane raises ``acc_last_write`` in the cycle in which it presents the frame's
+last accumulate write at its bank pins.
 
 Port B of each bank also serves fusion. When ``fusion_rd_en`` is high the bank address comes
-from ``fusion_rd_addr`` through a multiplexer at the SRAM input. The capture register at the bank
-output (``acc_rdata_q``) is loaded every cycle and feeds fusion, which sees the data of a read
-issued in cycle c in cycle c + 2.
+from ``fusion_rd_addr`` through a multiplexer at the SRAM input. The capture register at the
+bank output (``acc_rdata_q``) is loaded in each cycle and feeds fusion, which sees the data of a
+read issued in cycle c in cycle c + 2.
 
 Fusion and column tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the frame's last accumulate write, fusion reads the 1,024 pixels in column-major order.
 Each beat reads the three banks of the lane that owns the column. The 24 x 16 gain multipliers
-take two stages (two 24 x 8 partial products per mode, then sum, shift and saturate), followed by
-the select, the candidate check and the column tracker. Reads are issued against credits for an
-eight-entry beat FIFO, so the datapath never stalls, and ``out_tready`` loads only a two-entry
-skid buffer at the port. The gains and threshold are copied into flops next to the multipliers,
-because the register block sits across the die.
+take two stages (two 24 x 8 partial products per mode, then sum, shift and saturate), followed
+by the select, the candidate check and the column tracker. Reads are issued against credits for
+an eight-entry beat FIFO, which keeps the datapath from stalling, and ``out_tready`` loads only
+a two-entry skid buffer at the port. The gains and threshold are copied into flops next to the
+multipliers, because the register block sits across the die.
 
 The latency is bounded because the host interface tags each frame with the encoder position at a
 fixed offset. The first beat's ``out_tvalid`` rises at most 7 cycles after the clock edge at
@@ -199,13 +199,13 @@ Sequencer and register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tfm_regs`` serves the four-phase register port and holds the settings. Settings and tables can
-only be written while RUN and BUSY are both clear, so they never change under a frame in flight
+only be written while RUN and BUSY are both clear. They cannot change under a frame in flight,
 and the datapath uses the setting registers directly. Nothing is latched per frame.
 
 ``tfm_sequencer`` issues ``slot_start``, ``load_go`` and ``prefetch_req``, tracks which frames
 are being loaded, accumulated and drained, and drives BUSY. A tuser beat is accepted as a new
 frame only while RUN is set, and clearing RUN lets the frames in flight finish. ABORT discards
-every frame that is being loaded or accumulated and lets a drain in progress finish.
+the frames that are being loaded or accumulated and lets a drain in progress finish.
 
 Frame timing
 ------------
@@ -215,8 +215,8 @@ Slots
 
 The lanes process one pair in a slot of 512 cycles. Cycle n is the cycle between clock edges n
 and n + 1, and a request presented at SRAM pins in cycle n is sampled at edge n + 1. Slot j
-starts with ``slot_start`` in cycle F_j. The schedule uses two constants, T_RD = 12 and
-T_WR = 12, and three rules.
+starts with ``slot_start`` in cycle F_j. The schedule uses two constants, T_RD = 12 and T_WR =
+12, and three rules.
 
 .. list-table::
    :header-rows: 1
@@ -236,55 +236,54 @@ T_WR = 12, and three rules.
      - Slot j + 1 starts no earlier than the cycle after ``pair_done`` of pair j + 1, and no
        earlier than F_j + 512. It also waits for ``prefetch_ready``.
 
-Pair j + 1 is written into the half that pair j - 1 was read from. Two properties follow, and the
-bench checks them with gate starts 0 and 256.
+Pair j + 1 is written into the half that pair j - 1 was read from. Two properties follow, and
+the bench checks them with gate starts 0 and 256.
 
 *Writes land after the last read of the pair two earlier.* The last read of pair j - 1 is
 presented in cycle F_(j-1) + 12 + 511, which is at most F_j + 11. The first write of pair j + 1
-needs sample 1 at least, consumed no earlier than F_j + 1, so it is presented no earlier than
-F_j + 13. A write one cycle after the read, in F_j + 12, would already be safe, so the relation
-holds with one cycle to spare.
+needs sample 1 at least, consumed no earlier than F_j + 1, and is presented no earlier than F_j
++ 13. A write one cycle after the read, in F_j + 12, would already be safe. The relation
+therefore holds with one cycle to spare.
 
 *Writes land before the first read of their own slot.* The last sample any mode uses is sample
 G_m + 255, at most 511, and the loader consumes sample 511 in the cycle of ``pair_done``. The
 last write is therefore presented no later than ``pair_done`` + 12. Slot j + 1 starts no earlier
-than ``pair_done`` + 1, so its first read is presented no earlier than ``pair_done`` + 13. The
-macro returns data written at one edge to a read at the next, so this is enough. Because
-T_WR = T_RD, the relation holds at every gate start and every stream rate.
+than ``pair_done`` + 1, and its first read is presented no earlier than ``pair_done`` + 13. That
+is enough, because the macro returns data written at one edge to a read at the next. Because
+T_WR = T_RD, the relation holds for any gate start and stream rate.
 
 With ds at G = 0 and hs at G = 256 both bounds are reached in the same pair, one at the start of
-the load and one at the end. This is why the hand-over is scheduled from the pair counter and not
-through handshake flags, which would add a registered cycle on one side or the other.
+the load and one at the end. This is why the hand-over is scheduled from the pair counter and
+not through handshake flags, which would add a registered cycle on one side or the other.
 
 An abort does not stop the slot in progress. It runs to its end with its sums discarded, and the
-next frame's first slot starts no earlier than 512 cycles after it, so its first-pair writes
-overwrite every discarded sum. A write of the next frame may land in the half that the discarded
-slot still reads, which is harmless because those reads feed only discarded sums. BUSY stays set
-until the discarded slot has ended. The interpolator gives the register port's table accesses
-priority over its own reads, so a table access must not meet a running slot, even a discarded
-one.
+next frame's first slot starts no earlier than 512 cycles after it. Its first-pair writes then
+overwrite all the discarded sums. A write of the next frame may land in the half that the
+discarded slot still reads, which is harmless because those reads feed only discarded sums. BUSY
+stays set until the discarded slot has ended. A table access must not meet a running slot, even
+a discarded one, because the interpolator gives the register port priority over its slot reads.
 
 Zero bubble
 ~~~~~~~~~~~
 
 In sustained streaming the FIFO always holds the next beat. The stream delivers four samples per
-20 ns and the loader takes four per 33.3 ns at 120 MHz. A full FIFO holds 32 samples, which lasts
-32 cycles, while a newly written beat becomes visible on the clk side after about one acq_clk
-cycle and three clk cycles (about 45 ns, six cycles). The loader therefore consumes samples 0 to
-511 of pair j + 1 in cycles F_j to F_j + 511 and raises ``pair_done`` in F_j + 511. Slot j + 1
-starts in F_j + 512, which is the earliest the 512-cycle rule allows.
+20 ns and the loader takes four per 33.3 ns at 120 MHz. A full FIFO holds 32 samples, which
+lasts 32 cycles, while a newly written beat becomes visible on the clk side after about one
+acq_clk cycle and three clk cycles (about 45 ns, six cycles). The loader therefore consumes
+samples 0 to 511 of pair j + 1 in cycles F_j to F_j + 511 and raises ``pair_done`` in F_j + 511.
+Slot j + 1 starts in F_j + 512, which is the earliest the 512-cycle rule allows.
 
 The prefetch of the next pair's first cell is requested at ``pair_begin`` in cycle F_j. The 24
-reads fit into the 4 free table slots of each 16-cycle cell, so they are done after about six
-cells (96 cycles), well before the slot ends. A pair boundary therefore costs no cycle.
+reads fit into the 4 free table slots of each 16-cycle cell and are done after about six cells
+(96 cycles), well before the slot ends. A pair boundary therefore costs no cycle.
 
 Frame boundary and period
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slot 0 of frame N + 1 starts only after fusion has issued its last bank read of frame N
-(``fusion_reads_done``). The accumulate reads and fusion share port B of the banks, and pair 0 of
-the new frame overwrites the sums. The loader loads pair 0 of frame N + 1 during slot 255 of frame
-N, so nothing else waits.
+(``fusion_reads_done``). The accumulate reads and fusion share port B of the banks, and pair 0
+of the new frame overwrites the sums. Nothing else waits, because the loader loads pair 0 of
+frame N + 1 during slot 255 of frame N.
 
 The frame period, from one frame's first output beat to the next, is then::
 
@@ -322,16 +321,16 @@ vertical Metal4 stripes over the full macro height. Metal1 to Metal4 are blocked
 macros.
 
 The wrappers ``tfm_sram_2p_512x32`` and ``tfm_sram_1p_256x64`` instantiate the macro as
-``u_mem``. In the 2P wrapper port A only writes and port B only reads, so A_REN and B_WEN are tied
-low and B_DIN to zero. The BIST inputs are tied off, A_DLY and B_DLY are tied high, and the bit
-masks are tied to all ones, so none of these pins carries timing. The read data of port B is valid
-in the cycle after ``b_en`` and is held until the next read.
+``u_mem``. In the 2P wrapper port A only writes and port B only reads. A_REN and B_WEN are
+therefore tied low and B_DIN to zero. The BIST inputs are tied off, A_DLY and B_DLY are tied
+high, and the bit masks are tied to all ones. None of these pins carries timing. The read data
+of port B is valid in the cycle after ``b_en`` and is held until the next read.
 
 Resets
 ------
 
-``rst_n`` and ``acq_rst_n`` are asynchronous and active low. Each domain has its own
-``tfm_reset_sync``, with two outputs.
+``rst_n`` and ``acq_rst_n`` are asynchronous and active low. Each domain has a
+``tfm_reset_sync`` with two outputs.
 
 .. list-table::
    :header-rows: 1
@@ -348,22 +347,22 @@ Resets
    * - ``rst_core_n``
      - two edges after ``rst_out_n``
      - two edges after ``rst_out_n``
-     - every flop that drives an SRAM pin, and all engine state
+     - flops that drive an SRAM pin, and all engine state
 
-``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset, so it asserts synchronously
-to the clock. We do this for the SRAM-facing logic because an asynchronous assertion can clear
-an address, data or enable flop a fraction of a nanosecond after an edge, inside the macro's
-input hold window (about 0.35 to 0.46 ns at the fast corner for ordinary slews). A write in
-flight could then land on a mix of the old and new address. The tables and sums are kept across
-a core reset, so such a corrupted word would not be noticed. With the synchronous assertion the
-reset is an ordinary timed path. The port-facing flops use ``rst_out_n`` so that no port accepts
-a transfer while the logic behind it is in reset. Note that ``clk`` must run while ``rst_n`` is
-low for ``rst_core_n`` to assert. The acquisition side drives no SRAM pin and uses only its
-``rst_out_n``.
+``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset. It therefore asserts
+synchronously to the clock. We do this for the SRAM-facing logic because an asynchronous
+assertion can clear an address, data or enable flop a fraction of a nanosecond after an edge,
+inside the macro's input hold window (about 0.35 to 0.46 ns at the fast corner for ordinary
+slews). A write in flight could then land on a mix of the old and new address. Because the
+tables and sums are kept across a core reset, such a corrupted word would not be noticed. With
+the synchronous assertion the reset is an ordinary timed path. The port-facing flops use
+``rst_out_n`` so that no port accepts a transfer while the logic behind it is in reset. Note
+that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert. The acquisition side
+drives no SRAM pin and uses only its ``rst_out_n``.
 
 ``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
-``acq_rst_n & rst_n``, so the FIFO write side is held in reset by either reset. The clk side is
-never cleared asynchronously by ``acq_rst_n``. Instead the two sides agree through a handshake.
+``acq_rst_n & rst_n``, which holds the FIFO write side in reset under either reset. The clk side
+is not cleared asynchronously by ``acq_rst_n``. Instead the two sides agree through a handshake.
 
 #. The reset clears the write side's open flag (``write_open``) at once, which closes
    ``acq_tready``. The flag is synchronized to ``clk``.
@@ -379,9 +378,9 @@ Clearing it with the reset would change several Gray bits at once, and because t
 the open flag cross in separate synchronizers, the read side could see part of that jump one
 edge before it sees the flag fall and take a stale beat. Cleared on ``acq_clk`` two edges before
 the flag opens, the zeroed pointer has settled in the ``clk`` domain before the open flag can be
-seen there. After a core reset the read side starts with the flag low, so it sees no fall and
-does not set ACQ_RESET. The handshake also runs after a core reset, which resets the write side
-through ``u_reset_acq``. A core reset clears all registers and every frame in flight and keeps
+seen there. After a core reset the read side starts with the flag low. It sees no fall and does
+not set ACQ_RESET. The handshake also runs after a core reset, which resets the write side
+through ``u_reset_acq``. A core reset clears all registers and all frames in flight and keeps
 the SRAM contents, tables included. In scan_shift ``test_mode`` bypasses both synchronizers, so
 the reset ports reach the flops directly.
 
@@ -435,7 +434,8 @@ placement and hold repair also see the shift paths), and in scan_shift both are 
      - 20% of 50 ns
 
 Every port is driven by sg13g2_buf_2 and loaded with 20 fF, clocks included. Input and output
-delays are taken from the mean clock arrival, so the port budget includes the insertion delay.
+delays are taken from the mean clock arrival, which puts the insertion delay inside the port
+budget.
 
 The specification gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is
 driven by the last flop of each chain and carries no functional data, but the path from that
@@ -449,30 +449,30 @@ of an input budget, and no hold check, in both modes.
 
 The clock crossings are the Gray pointers, the FIFO data and the reset handshake flags
 (``write_open`` and ``clear_ack``). Each is bounded by ``set_max_delay 8.0`` with
-``-ignore_clock_latency``, and its hold check is cut. The bound is below one clk period at
-120 MHz, so the pointer bits arrive within one sampling period of each other and the FIFO data is
-settled before the pointer that announces it has passed its synchronizer.
+``-ignore_clock_latency``, and its hold check is cut. The bound is below one clk period at 120
+MHz. The pointer bits then arrive within one sampling period of each other, and the FIFO data
+has settled before the pointer that announces it has passed its synchronizer.
 
 The 120 MHz ECO rounds work on the routed base. They may resize cells, add buffers and move
 cells, with at most 3% of instances added or moved, and clock buffers may be resized within the
-insertion cap. Logic, flops, SRAM placement, pins, outline and power grid stay as frozen. The RTL
-is therefore pipelined for 8.333 ns from the start, and the placed base is also reported at
+insertion cap. Logic, flops, SRAM placement, pins, outline and power grid stay as frozen. The
+RTL is therefore pipelined for 8.333 ns from the start, and the placed base is also reported at
 8.333 ns to show that the ECO can close.
 
 Clock tree
 ----------
 
-All SRAM clock pins are on the ``clk`` tree. That is 27 pins, because each 2P macro has
-A_CLK and B_CLK. Insertion delay must be at most 3.0 ns at every flop and SRAM clock pin, and
-skew within 0.6 ns, so that the tree balances with the host interface on the same chip tree.
+All SRAM clock pins are on the ``clk`` tree. That is 27 pins, because each 2P macro has A_CLK
+and B_CLK. Insertion delay must be at most 3.0 ns at each flop and SRAM clock pin, and skew
+within 0.6 ns, so that the tree balances with the host interface on the same chip tree.
 
-Over the macros Metal1 to Metal4 are blocked and TopMetal1 carries the grid, so vertical wires of
-any kind run only in the column gaps and the strips. Metal5 can cross the macros horizontally. The
-root sits in the ds/hs gap beside row T. Horizontal spines run in the bands and channels on
-Metal5, and vertical drops use the two column gaps and the strips. The taps are balanced by
-delay rather than by shape, and the tool builds the tree below the taps with at most 8 sinks per
-buffer. Each SRAM clock pin is balanced with the flops that capture its read data. The
-``acq_clk`` tree serves only the FIFO write side in the west strip.
+Over the macros Metal1 to Metal4 are blocked and TopMetal1 carries the grid. Vertical wires of
+any kind therefore run only in the column gaps and the strips. Metal5 can cross the macros
+horizontally. The root sits in the ds/hs gap beside row T. Horizontal spines run in the bands
+and channels on Metal5, and vertical drops use the two column gaps and the strips. The taps are
+balanced by delay rather than by shape, and the tool builds the tree below the taps with at most
+8 sinks per buffer. Each SRAM clock pin is balanced with the flops that capture its read data.
+The ``acq_clk`` tree serves only the FIFO write side in the west strip.
 
 Clock gating and scan
 ---------------------
@@ -480,16 +480,16 @@ Clock gating and scan
 Clock gates sit behind ``tfm_clock_gate``, which instantiates sg13g2_slgcp_1 with ``scan_en`` as
 its test enable. There is one each on the loader's clk-side datapath, the interpolator, each
 lane, fusion's datapath, the column tracker and the table staging register in ``tfm_regs``. Each
-unit computes its own enable, and the flops that decide an enable stay on the free clock. Fusion
-runs for about 1,024 of every 132,000 cycles, so its gate saves the most.
+unit computes its enable from its activity, and the flops that decide an enable stay on the free
+clock. Fusion's gate saves the most, because fusion runs for only about 1,024 of 132,000 cycles.
 
 Every flop is a scan flop, sg13g2_sdfrbpq_1. Flops without a functional reset have RESET_B tied
-high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``, so no
-chain crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds every
-``acq_clk`` flop, which is about 560 (the FIFO storage is 528 of them), and must be no longer
-than the others. No chain ends on the first stage of a synchronizer, because the last flop drives
-the ``scan_out`` port and its load would slow the resolution of a metastable stage. In the RTL
-``scan_out`` is tied to 0 until the flow stitches the chains.
+high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``, and no
+chain crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds all
+``acq_clk`` flops, which is about 560 (the FIFO storage is 528 of them), and must be no longer
+than the others. No chain ends on the first stage of a synchronizer, because the last flop
+drives the ``scan_out`` port and its load would slow the resolution of a metastable stage. In
+the RTL ``scan_out`` is tied to 0 until the flow stitches the chains.
 
 Floorplan
 ---------
@@ -554,23 +554,23 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - fusion, about 325 um
      - ``out_*``
 
-Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the
-1,889 um height, and of the 891 um left each channel gets 18% (about 160 um) and each centre band
-32% (about 285 um). The centre bands get more because they hold the sample fetch of both lanes,
-the interpolator, the register decode and the sequencer, and because the lower one has pin edges
-on both sides.
+Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the 1,889 um
+height, and of the 891 um left each channel gets 18% (about 160 um) and each centre band 32%
+(about 285 um). The centre bands get more because they hold the sample fetch of both lanes, the
+interpolator, the register decode and the sequencer, and because the lower one has pin edges on
+both sides.
 
 Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. That
 leaves about 250 um for the west strip and 325 um for the east strip. The tables are 2,353 um
-long together, so row T cannot keep both gaps and the full strips. It would need 2,553 um and only
-2,256 um lie between the strips. Table 0 therefore ends at the ds/hs gap (x from about 151 to
-935 um) and tables 1 and 2 abut east of it (about 1,035 to 2,604 um). This leaves about 150 um
-of the west strip and 230 um of the east strip beside row T, and row T can be crossed in the west
-strip, the ds/hs gap and the east strip.
+long together, and row T cannot keep both gaps and the full strips. It would need 2,553 um and
+only 2,256 um lie between the strips. Table 0 therefore ends at the ds/hs gap (x from about 151
+to 935 um) and tables 1 and 2 abut east of it (about 1,035 to 2,604 um). This leaves about 150
+um of the west strip and 230 um of the east strip beside row T, and row T can be crossed in the
+west strip, the ds/hs gap and the east strip.
 
 Every macro has a 10 um keep-out on its pin edge, which leaves the router room to reach the
-pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry every vertical wire
-between the bands, so placement there is held to 30% density, which leaves room mainly for
+pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry all vertical wires
+between the bands. Placement there is held to 30% density, which leaves room mainly for
 repeaters. The die adds a margin of 10.08 um around the core, a whole number of tracks in both
 directions.
 
@@ -586,10 +586,10 @@ Interpolated samples, about 26 signals per lane and mode, cross the sample-buffe
 the column gaps into ch0 and ch1, and the sums run east along the channels to fusion. Lane 1's
 pixel tokens (about 50 signals) and the table traffic cross row T in the ds/hs gap.
 
-That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table staging register
-and the read-slice select have to sit south of row T, near the table pins, so that only one 32-bit
-slice crosses in each direction. Carrying the full 192-bit word both ways would need about 440
-tracks with the tokens, more than the gap has.
+That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table staging
+register and the read-slice select have to sit south of row T, near the table pins, so that only
+one 32-bit slice crosses in each direction. Carrying the full 192-bit word both ways would need
+about 440 tracks with the tokens, more than the gap has.
 
 Power grid
 ----------
@@ -598,14 +598,14 @@ The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps over th
 across the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps over the whole core. The
 TopMetal1 straps are 2.2 um wide at a 75.6 um pitch and are also the block's VDD and VSS pins.
 The Metal5 straps are 2.2 um wide, at a 45.36 um pitch over the cells and 36 um over the macros.
-The tighter pitch makes sure a strap crosses every supply pin of a macro, including the
-periphery VDD! stubs, which are only 39 to 47 um tall. The rails connect to TopMetal1 through
-via stacks where the straps cross them, and the SRAM pins connect to Metal5 where the straps cross
-the macros. VDD! and VDDARRAY! both go to VDD. Signals stay on Metal1 to Metal5 and nothing of the
+The tighter pitch makes sure a strap crosses each supply pin of a macro, including the periphery
+VDD! stubs, which are only 39 to 47 um tall. The rails connect to TopMetal1 through via stacks
+where the straps cross them, and the SRAM pins connect to Metal5 where the straps cross the
+macros. VDD! and VDDARRAY! both go to VDD. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.
 
-Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150 to
-200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA, so the
+Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150
+to 200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA. The
 grid's effective resistance from the pins to the worst point must stay below about 0.14 ohm.
 
 Budgets
@@ -644,6 +644,6 @@ Pixel lanes
 columns 16 to 31, and each lane does one pixel per cycle. At 1, one lane per mode owns all 1,024
 pixels at address 32 x + y, the slot is 1,024 cycles and a frame takes about 263,000 cycles. The
 sample buffers are then ``u_sbuf_l0_*`` only, and each mode's sums are split over ``u_acc_l0_*``
-(address bit 9 clear) and ``u_acc_l1_*`` (bit 9 set). The schedule relations above hold with 1,024
-in place of 512. ``PIXEL_LANES`` = 1 is synthesized for the cell count only. The floorplan,
-sign-off and the top-level testbench are for ``PIXEL_LANES`` = 2.
+(address bit 9 clear) and ``u_acc_l1_*`` (bit 9 set). The schedule relations above hold with
+1,024 in place of 512. ``PIXEL_LANES`` = 1 is synthesized for the cell count only. The
+floorplan, sign-off and the top-level testbench are for ``PIXEL_LANES`` = 2.
