@@ -22,14 +22,14 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - Frames run back to back with GATE_START_DS = 100, and pairs 0 and 1 of frame n + 1 are
        loaded during frame n. RUN is cleared, frame n ends, BUSY falls and GATE_START_DS = 140
        is accepted. The lanes then read pairs 0 and 1 with o = d - 8 x 140 from words loaded at
-       100, so every ds contribution is 40 samples early and nothing reports it.
+       100. Each ds contribution is then 40 samples early and nothing reports it.
      - high
      - A frame begins at its tuser beat, which is accepted only while RUN is set. BUSY lasts
        until the last output handshake of the last frame in flight, and settings and table
-       writes are rejected while RUN or BUSY is set, so nothing can change under a loaded frame.
+       writes are rejected while RUN or BUSY is set. Nothing can change under a loaded frame.
      - ``test=settings``
    * - R2
-     - The stream stops after pair 100. The frame never ends, clearing RUN does not help, every
+     - The stream stops after pair 100. The frame never ends, clearing RUN does not help, all
        settings write is rejected and only ``rst_n`` recovers. A fresh tuser arriving instead
        was dropped with the rest of its frame.
      - medium
@@ -47,11 +47,11 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - ``test=regs``, ``tfm_regs_tb.sv``
    * - R4
      - The FIFO is full with write pointer 11 and read pointer 3. ``rst_n`` pulses and clears
-       the read pointer while the write side keeps 11, so the read side sees more beats than
+       the read pointer while the write side keeps 11. The read side then sees more beats than
        the FIFO holds and replays stale entries out of order.
      - medium
      - The write side is held in reset by either reset, and the read side clears its pointer in
-       the reset handshake, so both pointers are zero before the next beat.
+       the reset handshake. Both pointers are zero before the next beat.
      - ``test=core_reset``, ``test=acq_reset``, ``tfm_loader_tb.sv``
    * - R5
      - A core of 2,834 x 1,889 um at 53% and 3:2. Row T with both column gaps needs
@@ -81,7 +81,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        24 table reads in 16 cycles, which stalls about 8 cycles four times a pair, so a frame
        takes about 140,300 cycles against 132,200.
      - high
-     - Serpentine cell order, so every cell but the pair's first needs 12 reads for both lanes
+     - Serpentine cell order, in which each cell but the pair's first needs 12 reads for both lanes
        (396 per pair). The next pair's first cell is prefetched into a second node set. The
        ping-pong hand-over is scheduled from the pair counter.
      - ``tfm_delay_interp_tb.sv`` (fails above 512 read slots per pair), ``test=workload``
@@ -98,7 +98,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
    * - RV2-2
      - ``rst_n`` falls 0.2 ns after the edge at which a table word is written. The address flops
        clear within the macro's hold time, so the write can land partly in word 0. The tables
-       survive the reset, so the damage stays unnoticed.
+       survive the reset and the damage stays unnoticed.
      - high
      - Every flop that drives an SRAM pin is reset by ``rst_core_n``, which asserts on a clock
        edge, so its reset is an ordinary timed path.
@@ -113,7 +113,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        commit or core reset. Otherwise it is rejected and sets WRITE_REJECTED.
      - ``test=core_reset``, ``tfm_regs_tb.sv``
    * - RV2-4
-     - RUN is set and the stream is idle, so BUSY is low and the plan accepts settings. A
+     - RUN is set and the stream is idle. BUSY is low and the plan accepts settings. A
        GATE_START_DS write and a tuser beat arrive in the same cycle, and the frame latches the
        old or the new gate by a one-cycle race. A table write in the same window is not latched
        at all and changes the nodes under the frame.
@@ -145,12 +145,12 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        synchronizers never resolve late.
    * - D2
      - The plan sets ACQ_RESET whenever the clk side sees the write side closed while the core
-       is out of reset. After ``rst_n`` alone the write side was reset too, so the clk side sees
+       is out of reset. After ``rst_n`` alone the write side was reset too, and the clk side sees
        it closed as soon as it leaves reset and sets ACQ_RESET, although no acquisition reset
        happened.
      - low
      - ACQ_RESET is set only by a fall of the synchronized open flag. After a core reset the
-       read side starts with the flag low, so it sees no fall.
+       read side starts with the flag low and sees no fall.
      - ``test=core_reset``, which must check STATUS after the reset without masking ACQ_RESET
    * - D3
      - The plan balances all nine chains within 10%, but chain 8 can hold only the
@@ -166,7 +166,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
        beat cannot reach the port within 7 cycles.
      - low
      - The bound applies once the previous frame's last beat has been taken. The assertion in
-       ``tfm_fusion`` passes while an older beat waits at the port, so it cannot misfire.
+       ``tfm_fusion`` passes while an older beat waits at the port and cannot misfire.
      - ``tfm_fusion_tb.sv``, ``test=backpressure``
    * - D5
      - If the placer keeps the table staging register and the read-slice select with the

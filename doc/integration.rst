@@ -2,14 +2,14 @@ Trevally-TFM integration notes
 ==============================
 
 Trevally-TFM is delivered as one flat hard block, ``trevally_tfm``, placed between the
-acquisition front end and the host interface. It contains its 15 SRAM macros, its own power grid
-up to TopMetal1 and its own clock trees. The core is about 2,834 x 1,889 um with a 10.08 um
-margin on every side, so the die is about 2,854 x 1,909 um. The exact outline is the one in the
-LEF abstract. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
+acquisition front end and the host interface. It contains its 15 SRAM macros, a power grid up to
+TopMetal1 and the clock trees. The core is about 2,834 x 1,889 um with a 10.08 um margin on each
+side, which makes the die about 2,854 x 1,909 um. The exact outline is the one in the LEF
+abstract. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
 
 Two databases are released. The base closes at 115 MHz, and the 120 MHz database is derived from
-it by timing ECO rounds that keep its pins, outline and power grid, so the chip floorplan does
-not change between them.
+it by timing ECO rounds that keep its pins, outline and power grid. The chip floorplan therefore
+does not change between them.
 
 Views
 -----
@@ -64,8 +64,8 @@ Pins and layers
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks those layers over it. The
 supply pins are the vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch across the whole
-block, with a VDD and a VSS strap in every pitch. The block puts nothing on TopMetal2. The
-chip's TopMetal2 grid runs over the block and connects down to the TopMetal1 straps.
+block, with a VDD and a VSS strap in each pitch. The block puts nothing on TopMetal2. The chip's
+TopMetal2 grid runs over the block and connects down to the TopMetal1 straps.
 
 Clocks
 ------
@@ -81,17 +81,17 @@ its port timing.
 
 The block's port timing assumes an input and output delay outside it of 9.0 ns on the
 acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output stream.
-Every input is assumed to be driven like sg13g2_buf_2, and every output to see 20 fF. The chip
-must meet its own side of these budgets.
+Inputs are assumed to be driven like sg13g2_buf_2, and outputs to see 20 fF. The chip must meet
+its side of these budgets.
 
 Resets
 ------
 
 ``rst_n`` and ``acq_rst_n`` are asynchronous and active low, and each is synchronized inside the
 block. They need no order between them. ``clk`` must run while ``rst_n`` is low, and each reset
-should be held low for at least 4 cycles of its own clock. The core leaves reset at most 5
-``clk`` edges after ``rst_n`` rises. A core reset keeps the delay tables, so the host needs to
-reload only the registers.
+should be held low for at least 4 cycles of its clock. The core leaves reset at most 5 ``clk``
+edges after ``rst_n`` rises. A core reset keeps the delay tables, and the host needs to reload
+only the registers.
 
 Scan
 ----
@@ -99,19 +99,19 @@ Scan
 ``test_mode`` and ``scan_en`` are both held high during scan shift and both low in functional
 operation. There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on
 ``clk`` and chain 8 on ``acq_clk``, so the tester must clock both pins. While ``test_mode`` is
-high the reset ports reach the flops directly, so ``rst_n`` and ``acq_rst_n`` must be held high
+high the reset ports reach the flops directly, and ``rst_n`` and ``acq_rst_n`` must be held high
 during the shift. The clock gates open while ``scan_en`` is high. The chain order and lengths
 are in the delivered netlist.
 
 Power
 -----
 
-The block's own static IR drop is held to 2% of the supply on each rail, 24 mV at 1.2 V,
-measured from its TopMetal1 pins. The specification shares the IR-drop limit out between the
-levels of the hierarchy, because their drops add. The chip grid's drop to those pins therefore
-comes on top, and the chip budget must leave room for the block's 2%. At the typical corner the
-block draws about 150 to 200 mW, most of it in the SRAMs, which is 125 to 170 mA per rail. These
-are estimates until the power analysis of the routed block.
+The block's static IR drop is held to 2% of the supply on each rail, 24 mV at 1.2 V, measured
+from its TopMetal1 pins. The specification shares the IR-drop limit out between the levels of
+the hierarchy, because their drops add. The chip grid's drop to those pins therefore comes on
+top, and the chip budget must leave room for the block's 2%. At the typical corner the block
+draws about 150 to 200 mW, most of it in the SRAMs, which is 125 to 170 mA per rail. These are
+estimates until the power analysis of the routed block.
 
 Frame tagging
 -------------

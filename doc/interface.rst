@@ -240,7 +240,7 @@ In this example the host samples ``reg_ack`` high at the edge ending cycle 2 and
 Register map
 ~~~~~~~~~~~~
 
-``reg_addr`` is a byte address and every register is 32 bits wide. ``reg_addr[1:0]`` is ignored
+``reg_addr`` is a byte address and all registers are 32 bits wide. ``reg_addr[1:0]`` is ignored
 and bits 15:2 are fully decoded. Unused bits read 0 and writes to them are ignored. A read of
 any other address returns 0, and a write to one is acknowledged and has no effect.
 
@@ -387,7 +387,7 @@ Settings and tables
 ~~~~~~~~~~~~~~~~~~~
 
 The settings are GATE_START, GAIN and THRESHOLD. The engine uses them directly and latches
-nothing per frame, so they may only change while no frame can be in flight.
+nothing per frame. They may therefore only change while no frame can be in flight.
 
 * While RUN or BUSY is set, a write to a setting or to TABLE_DATA0 to TABLE_DATA5 is
   acknowledged, not performed, and sets WRITE_REJECTED. A rejected slice write changes neither
@@ -450,8 +450,8 @@ while the last beats of frame N leave.
 RUN and ABORT
 ~~~~~~~~~~~~~
 
-Clearing RUN stops new frames and lets every frame in flight finish, including one that is still
-loading. Setting RUN lets the next tuser beat start a frame. ABORT discards every frame that is
+Clearing RUN stops new frames and lets the frames in flight finish, including one that is still
+loading. Setting RUN lets the next tuser beat start a frame. ABORT discards the frames that are
 loading or accumulating, lets a drain in progress finish, and leaves RUN as written in the same
 CTRL write (0x3 aborts and keeps running, 0x2 aborts and stops). The engine then drops beats
 until the next tuser. A discarded frame produces no output beat, no FRAME_DONE and no
@@ -510,7 +510,7 @@ The stream is AXI4-Stream on ``acq_clk``. A beat is transferred at a rising edge
    * - ``acq_tdata[63:48]``
      - sample 4b + 3
    * - ``acq_tlast``
-     - 1 on beat 127 of every A-scan
+     - 1 on beat 127 of each A-scan
    * - ``acq_tuser``
      - 1 on beat 0 of pair 0 of a frame
 
@@ -523,7 +523,7 @@ accumulates its last pair.
 Framing rules
 ~~~~~~~~~~~~~
 
-The engine checks every beat against these rules. "Aborts" below means the frame that is loading
+The engine checks each beat against these rules. "Aborts" below means the frame that is loading
 is discarded, with its accumulation. A frame whose 256 A-scans are all loaded is never touched
 by the stream.
 
@@ -548,7 +548,7 @@ by the stream.
    * - tlast on a beat other than 127
      - the same as beat 127 without tlast
 
-A beat with both tuser and tlast is beat 0 with tlast, so it ends as a tlast error. It starts a
+A beat with both tuser and tlast is beat 0 with tlast and ends as a tlast error. It starts a
 frame (if RUN is set), sets FRAMING_ERROR, aborts that frame at once and is discarded.
 
 Output stream
@@ -584,9 +584,9 @@ values follow the arithmetic in *Trevally-TFM specification*, Frame computation.
 Once ``out_tvalid`` is high it stays high, with ``out_tdata`` and ``out_tlast`` stable, until
 the beat is taken. ``out_tready`` may be low at any time and for any length. No beat is lost or
 repeated. Backpressure holds the drain, and the next frame's accumulation cannot start before
-the drain has read its last pixel, so a long stall stops the loader after the next frame's first
-A-scan, fills the input FIFO and lowers ``acq_tready``. The frame period then grows by the
-stall.
+the drain has read its last pixel. A long stall therefore stops the loader after the next
+frame's first A-scan, fills the input FIFO and lowers ``acq_tready``. The frame period then
+grows by the stall.
 
 With ``out_tready`` high and the stream supplying beats as fast as ``acq_tready`` allows, a
 frame takes at most 132,200 ``clk`` cycles from one frame's first output beat to the next. The
@@ -605,8 +605,8 @@ rises, and then follows the FIFO's fill level as usual, provided both clocks run
 was held low for at least 4 cycles of its own clock.
 
 The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises. A core reset
-clears every register to its reset value (RUN included), every frame in flight, the staged table
-slices and the record of written slices. It keeps the table contents and all other SRAM
+clears the registers to their reset values (RUN included), the frames in flight, the staged
+table slices and the record of written slices. It keeps the table contents and all other SRAM
 contents. An acquisition reset that begins while the core is in reset does not set ACQ_RESET,
 and a core reset alone never does.
 
@@ -619,7 +619,7 @@ and a core reset alone never does.
    * - idle
      - registers return to their reset values
    * - loading or accumulating
-     - every frame in flight is lost and produces no more beats
+     - the frames in flight are lost and produce no more beats
    * - draining
      - ``out_tvalid`` falls at once and the rest of the frame is lost, without ``out_tlast``
    * - register request pending
@@ -627,7 +627,7 @@ and a core reset alone never does.
        then, once, and its ``reg_ack`` rises at most 8 cycles after the core leaves reset.
    * - after release
      - a request raised in the first cycle after ``rst_n`` rises is served normally. The engine
-       is outside a frame with RUN clear, so the stream's beats are discarded until a tuser beat,
+       is outside a frame with RUN clear. The stream's beats are discarded until a tuser beat,
        which waits for RUN.
 
 A slice-5 write held across a core reset is served after the release and is rejected, because
@@ -651,7 +651,7 @@ the reset cleared the record of written slices.
      - not affected, during the reset or after it. ACQ_RESET is set at most 6 ``clk`` cycles
        after ``acq_rst_n`` falls.
    * - after release
-     - the engine is outside a frame, so beats are discarded until the next tuser beat
+     - the engine is outside a frame and discards beats until the next tuser beat
 
 Beats that were in the FIFO when ``acq_rst_n`` fell are lost. A frame whose loading overlapped
 the reset is always discarded as a whole.
