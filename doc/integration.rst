@@ -25,8 +25,7 @@ Views
    * - LEF abstract
      - outline, pins, and obstructions on Metal1 to TopMetal1
    * - Liberty timing model
-     - one per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C), with the
-       clock insertion delay included
+     - one per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C)
    * - Netlist
      - Verilog of the routed block, scan chains stitched
    * - SPEF
