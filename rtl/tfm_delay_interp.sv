@@ -55,13 +55,6 @@ module tfm_delay_interp #(
   localparam int READ_START  = 3;
   localparam int PIXEL_START = 7;
 
-  typedef struct packed {
-    logic [11:0] s_tx;
-    logic [11:0] s_rx;
-    logic [11:0] k_tx;
-    logic [11:0] l_rx;
-  } legs_t;
-
   // Mode delays of one node, index 0 direct shear, 1 half-skip, 2 mode conversion
   typedef logic [2:0][12:0] node_t;
 
@@ -74,20 +67,21 @@ module tfm_delay_interp #(
     logic       last;
   } tag_t;
 
-  function automatic node_t mode_sums(legs_t legs);
-    node_t sums;
-    sums[0] = 13'(legs.s_tx) + 13'(legs.s_rx);
-    sums[1] = 13'(legs.k_tx) + 13'(legs.s_rx);
-    sums[2] = 13'(legs.s_tx) + 13'(legs.l_rx);
-    return sums;
-  endfunction
-
+  // (4 - w) near + w far, taken as 2 A + B + near with A and B each near or far
   function automatic logic [14:0] blend_x(logic [12:0] near, logic [12:0] far, logic [1:0] weight);
-    return (15'd4 - 15'(weight)) * 15'(near) + 15'(weight) * 15'(far);
+    logic [12:0] double_term;
+    logic [12:0] single_term;
+    double_term = weight[1] ? far : near;
+    single_term = weight[0] ? far : near;
+    return {1'b0, double_term, 1'b0} + 15'(single_term) + 15'(near);
   endfunction
 
   function automatic logic [16:0] blend_y(logic [14:0] near, logic [14:0] far, logic [1:0] weight);
-    return (17'd4 - 17'(weight)) * 17'(near) + 17'(weight) * 17'(far) + 17'd8;
+    logic [14:0] double_term;
+    logic [14:0] single_term;
+    double_term = weight[1] ? far : near;
+    single_term = weight[0] ? far : near;
+    return {1'b0, double_term, 1'b0} + 17'(single_term) + 17'(near) + 17'd8;
   endfunction
 
   logic gated_clk;
@@ -382,35 +376,57 @@ module tfm_delay_interp #(
   assign element_rx = table_word[12*tag_word.pair[3:0] +: 12];
   assign prefetch_landed = tag_valid[2] && tag_word.to_prefetch && tag_word.last;
 
+  // Mode sums, one per read. The S word gives the direct shear sum and its two elements
+  // are kept, one set for each read stream because prefetch reads fall between node reads.
+  logic [11:0] kept_tx [2];
+  logic [11:0] kept_rx [2];
+  logic [11:0] addend_tx;
+  logic [11:0] addend_rx;
+  logic [12:0] mode_sum;
+
+  always_comb begin
+    addend_tx = element_tx;
+    addend_rx = element_rx;
+    case (tag_word.leg)
+      2'd1:    addend_rx = kept_rx[tag_word.to_prefetch];
+      2'd2:    addend_tx = kept_tx[tag_word.to_prefetch];
+      default: ;
+    endcase
+  end
+
+  assign mode_sum = 13'(addend_tx) + 13'(addend_rx);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        kept_tx[stream] <= '0;
+        kept_rx[stream] <= '0;
+      end
+    end else if (tag_valid[2] && tag_word.leg == 2'd0) begin
+      kept_tx[tag_word.to_prefetch] <= element_tx;
+      kept_rx[tag_word.to_prefetch] <= element_rx;
+    end
+  end
+
   // Staging and prefetch node sets
-  legs_t staging  [PIXEL_LANES][2];
-  legs_t prefetch [PIXEL_LANES][4];
+  node_t staging  [PIXEL_LANES][2];
+  node_t prefetch [PIXEL_LANES][4];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
-        staging[lane]  <= '{default: '0};
-        prefetch[lane] <= '{default: '0};
+        for (int node = 0; node < 4; node++) begin
+          prefetch[lane][node] <= '0;
+        end
+        for (int node = 0; node < 2; node++) begin
+          staging[lane][node] <= '0;
+        end
       end
     end else if (tag_valid[2]) begin
       if (tag_word.to_prefetch) begin
-        case (tag_word.leg)
-          2'd0: begin
-            prefetch[tag_word.lane][tag_word.node].s_tx <= element_tx;
-            prefetch[tag_word.lane][tag_word.node].s_rx <= element_rx;
-          end
-          2'd1: prefetch[tag_word.lane][tag_word.node].k_tx <= element_tx;
-          default: prefetch[tag_word.lane][tag_word.node].l_rx <= element_rx;
-        endcase
+        prefetch[tag_word.lane][tag_word.node][tag_word.leg] <= mode_sum;
       end else begin
-        case (tag_word.leg)
-          2'd0: begin
-            staging[tag_word.lane][tag_word.node[0]].s_tx <= element_tx;
-            staging[tag_word.lane][tag_word.node[0]].s_rx <= element_rx;
-          end
-          2'd1: staging[tag_word.lane][tag_word.node[0]].k_tx <= element_tx;
-          default: staging[tag_word.lane][tag_word.node[0]].l_rx <= element_rx;
-        endcase
+        staging[tag_word.lane][tag_word.node[0]][tag_word.leg] <= mode_sum;
       end
     end
   end
@@ -421,30 +437,32 @@ module tfm_delay_interp #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
-        corner[lane] <= '{default: '0};
+        for (int node = 0; node < 4; node++) begin
+          corner[lane][node] <= '0;
+        end
       end
     end else begin
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
         if (pixel_start) begin
           for (int node = 0; node < 4; node++) begin
-            corner[lane][node] <= mode_sums(prefetch[lane][node]);
+            corner[lane][node] <= prefetch[lane][node];
           end
         end else if (cell_end) begin
           if (move_right) begin
             corner[lane][0] <= corner[lane][1];
             corner[lane][2] <= corner[lane][3];
-            corner[lane][1] <= mode_sums(staging[lane][0]);
-            corner[lane][3] <= mode_sums(staging[lane][1]);
+            corner[lane][1] <= staging[lane][0];
+            corner[lane][3] <= staging[lane][1];
           end else if (move_down) begin
             corner[lane][0] <= corner[lane][2];
             corner[lane][1] <= corner[lane][3];
-            corner[lane][2] <= mode_sums(staging[lane][0]);
-            corner[lane][3] <= mode_sums(staging[lane][1]);
+            corner[lane][2] <= staging[lane][0];
+            corner[lane][3] <= staging[lane][1];
           end else begin
             corner[lane][2] <= corner[lane][0];
             corner[lane][3] <= corner[lane][1];
-            corner[lane][0] <= mode_sums(staging[lane][0]);
-            corner[lane][1] <= mode_sums(staging[lane][1]);
+            corner[lane][0] <= staging[lane][0];
+            corner[lane][1] <= staging[lane][1];
           end
         end
       end
@@ -482,8 +500,10 @@ module tfm_delay_interp #(
       x_first    <= 1'b0;
       x_last     <= 1'b0;
       for (int lane = 0; lane < PIXEL_LANES; lane++) begin
-        x_top[lane]    <= '{default: '0};
-        x_bottom[lane] <= '{default: '0};
+        for (int mode = 0; mode < 3; mode++) begin
+          x_top[lane][mode]    <= '0;
+          x_bottom[lane][mode] <= '0;
+        end
       end
     end else if (pixel_running) begin
       x_weight_y <= weight_y;

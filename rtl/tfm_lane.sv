@@ -85,11 +85,11 @@ module tfm_lane #(
 
   // Valid flags and sideband, one per stage after the input register
   logic [4:0]               valid;
-  logic [ACC_ADDR_BITS-1:0] pixel [5];
-  logic [2:0]               fraction [4];
-  logic                     sample_ok [4];
-  logic                     first [5];
-  logic                     last [5];
+  logic [4:0][ACC_ADDR_BITS-1:0] pixel;
+  logic [3:0][2:0]               fraction;
+  logic [3:0]                    sample_ok;
+  logic [4:0]                    first;
+  logic [4:0]                    last;
   logic                     write_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,27 +108,18 @@ module tfm_lane #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sbuf_b_addr <= '0;
-      pixel       <= '{default: '0};
-      fraction    <= '{default: '0};
-      sample_ok   <= '{default: 1'b0};
-      first       <= '{default: 1'b0};
-      last        <= '{default: 1'b0};
+      pixel       <= '0;
+      fraction    <= '0;
+      sample_ok   <= '0;
+      first       <= '0;
+      last        <= '0;
     end else begin
-      sbuf_b_addr  <= {in_half, offset[10:3]};
-      pixel[0]     <= in_pixel;
-      fraction[0]  <= offset[2:0];
-      sample_ok[0] <= in_range;
-      first[0]     <= in_first;
-      last[0]      <= in_last;
-      for (int stage = 1; stage < 5; stage++) begin
-        pixel[stage] <= pixel[stage-1];
-        first[stage] <= first[stage-1];
-        last[stage]  <= last[stage-1];
-      end
-      for (int stage = 1; stage < 4; stage++) begin
-        fraction[stage]  <= fraction[stage-1];
-        sample_ok[stage] <= sample_ok[stage-1];
-      end
+      sbuf_b_addr <= {in_half, offset[10:3]};
+      pixel       <= {pixel[3:0], in_pixel};
+      fraction    <= {fraction[2:0], offset[2:0]};
+      sample_ok   <= {sample_ok[2:0], in_range};
+      first       <= {first[3:0], in_first};
+      last        <= {last[3:0], in_last};
     end
   end
 
@@ -175,7 +166,7 @@ module tfm_lane #(
   logic [BANKS-1:0] lane_b_en;
   logic [8:0]       lane_b_addr;
   logic [BANKS-1:0] fusion_bank;
-  logic [BANKS-1:0] bank_select [2];
+  logic [1:0][BANKS-1:0] bank_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,7 +211,7 @@ module tfm_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fusion_pending <= 1'b0;
-      bank_select    <= '{default: '0};
+      bank_select    <= '0;
     end else begin
       fusion_pending <= fusion_rd_en;
       bank_select[0] <= acc_b_en;
