@@ -355,13 +355,14 @@ module tfm_delay_interp #(
   assign table_addr      = cfg_table_en ? cfg_table_addr : engine_addr;
   assign table_wdata     = cfg_table_wdata;
 
-  // Table word
+  // Table word, loaded on every open cycle of the gated clock to keep any logic off the macro
+  // outputs. The macros hold their read data, so the extra loads change nothing.
   logic [191:0] table_word;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_word <= '0;
-    end else if (tag_valid[1] || cfg_read) begin
+    end else begin
       table_word <= table_rdata;
     end
   end

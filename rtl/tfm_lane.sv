@@ -40,6 +40,10 @@ module tfm_lane #(
   output logic                     acc_last_write
 );
 
+  function automatic int bank_of(logic [ACC_ADDR_BITS-1:0] address);
+    return (BANKS == 2) ? int'(address[ACC_ADDR_BITS-1]) : 0;
+  endfunction
+
   logic gated_clk;
   logic gate_enable;
 
@@ -84,13 +88,13 @@ module tfm_lane #(
   assign in_range = offset >= 0 && offset < 14'sd2040;
 
   // Valid flags and sideband, one per stage after the input register
-  logic [4:0]               valid;
+  logic [4:0]                    valid;
   logic [4:0][ACC_ADDR_BITS-1:0] pixel;
   logic [3:0][2:0]               fraction;
   logic [3:0]                    sample_ok;
   logic [4:0]                    first;
   logic [4:0]                    last;
-  logic                     write_last;
+  logic                          write_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,10 +166,10 @@ module tfm_lane #(
     end
   end
 
-  // Accumulator read, issued on the stage that captures the sample
-  logic [BANKS-1:0] lane_b_en;
-  logic [8:0]       lane_b_addr;
-  logic [BANKS-1:0] fusion_bank;
+  // Accumulator read, at the pins while the sample word is captured
+  logic [BANKS-1:0]      lane_b_en;
+  logic [8:0]            lane_b_addr;
+  logic [BANKS-1:0]      fusion_bank;
   logic [1:0][BANKS-1:0] bank_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +177,7 @@ module tfm_lane #(
       lane_b_en <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        lane_b_en[bank] <= valid[1] && !first[1] && bank == int'(BANKS == 2 && pixel[1][ACC_ADDR_BITS-1]);
+        lane_b_en[bank] <= valid[1] && !first[1] && bank == bank_of(pixel[1]);
       end
     end
   end
@@ -189,7 +193,7 @@ module tfm_lane #(
   // Fusion takes port B on the input side of the pins
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fusion_bank[bank] = fusion_rd_en && bank == int'(BANKS == 2 && fusion_rd_addr[ACC_ADDR_BITS-1]);
+      fusion_bank[bank] = fusion_rd_en && bank == bank_of(fusion_rd_addr);
     end
   end
 
@@ -236,7 +240,7 @@ module tfm_lane #(
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      write_bank[bank] = valid[4] && bank == int'(BANKS == 2 && pixel[4][ACC_ADDR_BITS-1]);
+      write_bank[bank] = valid[4] && bank == bank_of(pixel[4]);
     end
   end
 
