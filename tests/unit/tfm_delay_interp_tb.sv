@@ -114,6 +114,36 @@ module tfm_delay_interp_bench #(
     .tok_last        (tok_last)
   );
 
+  // A lane on the direct shear delays of lane 0, gate start 0, to time the sample read
+  logic       lane_read;
+  logic [8:0] lane_read_addr;
+
+  tfm_lane #(.ACC_ADDR_BITS(PIXEL_BITS)) u_lane (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .tok_valid      (tok_valid),
+    .tok_pixel      (tok_pixel),
+    .tok_delay      (tok_ds[12:0]),
+    .tok_half       (tok_half),
+    .tok_first      (tok_first),
+    .tok_last       (tok_last),
+    .gate_start     (9'd0),
+    .sbuf_b_en      (lane_read),
+    .sbuf_b_addr    (lane_read_addr),
+    .sbuf_b_rdata   (32'd0),
+    .acc_a_en       (),
+    .acc_a_addr     (),
+    .acc_a_wdata    (),
+    .acc_b_en       (),
+    .acc_b_addr     (),
+    .acc_b_rdata    ('0),
+    .fusion_rd_en   (1'b0),
+    .fusion_rd_addr ('0),
+    .acc_rdata_q    (),
+    .acc_last_write ()
+  );
+
   for (genvar table_index = 0; table_index < 3; table_index++) begin : g_table
     tfm_sram_1p_256x64 u_table (
       .clk   (clk),
@@ -173,12 +203,25 @@ module tfm_delay_interp_bench #(
   // Expected tokens
   typedef struct {
     int cycle;
+    int start;
     int pair;
     bit half;
     int index;
   } token_t;
 
+  typedef struct {
+    int cycle;
+    int start;
+    int index;
+    bit read;
+    int addr;
+  } read_t;
+
   token_t expected [$];
+  read_t  lane_reads [$];
+  int     read_latency_min = 1 << 30;
+  int     read_latency_max = -1;
+  int     reads_timed = 0;
 
   // Token checker
   bit seen [SLOT];
@@ -227,6 +270,8 @@ module tfm_delay_interp_bench #(
                PIXEL_LANES, want.pair, want.index, tok_half, tok_first, tok_last);
       errors++;
     end
+    lane_reads.push_back('{cycle: cycle + 2, start: want.start, index: want.index, read: tok_ds[12:0] < 2040,
+                           addr: {tok_half, tok_ds[10:3]}});
     for (int lane = 0; lane < PIXEL_LANES; lane++) begin
       x = 16 * lane + int'(tok_pixel >> 5);
       y = int'(tok_pixel[4:0]);
@@ -245,6 +290,30 @@ module tfm_delay_interp_bench #(
       end
     end
   endtask
+
+  // Lane read timing
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (lane_reads.size() > 0 && lane_reads[0].cycle == cycle) begin
+        if (lane_read !== lane_reads[0].read || (lane_read && int'(lane_read_addr) != lane_reads[0].addr)) begin
+          $display("FAIL: lanes %0d, lane read %0b of word %0d in cycle %0d, expected %0b of word %0d",
+                   PIXEL_LANES, lane_read, lane_read_addr, cycle, lane_reads[0].read, lane_reads[0].addr);
+          errors++;
+        end
+        if (lane_read) begin
+          reads_timed++;
+          read_latency_min = (cycle - lane_reads[0].start - lane_reads[0].index < read_latency_min)
+                             ? cycle - lane_reads[0].start - lane_reads[0].index : read_latency_min;
+          read_latency_max = (cycle - lane_reads[0].start - lane_reads[0].index > read_latency_max)
+                             ? cycle - lane_reads[0].start - lane_reads[0].index : read_latency_max;
+        end
+        void'(lane_reads.pop_front());
+      end else if (lane_read) begin
+        $display("FAIL: lanes %0d, lane read in cycle %0d without a token", PIXEL_LANES, cycle);
+        errors++;
+      end
+    end
+  end
 
   // Table reads per slot
   int  window_reads = 0;
@@ -357,7 +426,7 @@ module tfm_delay_interp_bench #(
     slot_pair = 8'(pair);
     slot_half = half;
     for (int index = 0; index < SLOT; index++) begin
-      expected.push_back('{cycle: start + LATENCY + index, pair: pair, half: half, index: index});
+      expected.push_back('{cycle: start + LATENCY + index, start: start, pair: pair, half: half, index: index});
     end
   endtask
 
@@ -471,8 +540,15 @@ module tfm_delay_interp_bench #(
       $display("FAIL: lanes %0d, no back-to-back slot was counted", PIXEL_LANES);
       errors++;
     end
+    if (reads_timed == 0 || read_latency_min != 12 || read_latency_max != 12) begin
+      $display("FAIL: lanes %0d, lane read of slot pixel p from F + %0d + p to F + %0d + p, expected F + 12 + p",
+               PIXEL_LANES, read_latency_min, read_latency_max);
+      errors++;
+    end
     $display("lanes %0d: %0d tokens checked, %0d back-to-back slots at %0d table reads, %0d errors",
              PIXEL_LANES, tokens, steady_windows, READS, errors);
+    $display("lanes %0d: %0d lane reads, slot pixel p read at the buffer pins in cycle F + %0d + p",
+             PIXEL_LANES, reads_timed, read_latency_max);
     done = 1'b1;
   end
 
