@@ -24,21 +24,27 @@ module tfm_delay_interp_tb;
     .errors (errors_one)
   );
 
+  // Keep the simulator's closing statistics off stdout so the verdict is the last line
   initial begin
     wait (done_two && done_one);
-    if (errors_two + errors_one == 0) begin
-      $display("UNIT PASS");
-    end else begin
-      $display("%0d errors", errors_two + errors_one);
-      $display("UNIT FAIL");
-    end
+    $c("Verilated::threadContextp()->quiet(true);");
     $finish;
   end
 
   initial begin
     #50ms;
-    $display("UNIT FAIL: timeout");
+    $display("FAIL: timeout");
+    $c("Verilated::threadContextp()->quiet(true);");
     $finish;
+  end
+
+  final begin
+    if (done_two && done_one && errors_two + errors_one == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("%0d errors", errors_two + errors_one);
+      $display("UNIT FAIL");
+    end
   end
 
 endmodule

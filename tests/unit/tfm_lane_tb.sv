@@ -24,21 +24,27 @@ module tfm_lane_tb;
     .errors (errors_two)
   );
 
+  // Keep the simulator's closing statistics off stdout so the verdict is the last line
   initial begin
     wait (done_one && done_two);
-    if (errors_one + errors_two == 0) begin
-      $display("UNIT PASS");
-    end else begin
-      $display("%0d errors", errors_one + errors_two);
-      $display("UNIT FAIL");
-    end
+    $c("Verilated::threadContextp()->quiet(true);");
     $finish;
   end
 
   initial begin
     #50ms;
-    $display("UNIT FAIL: timeout");
+    $display("FAIL: timeout");
+    $c("Verilated::threadContextp()->quiet(true);");
     $finish;
+  end
+
+  final begin
+    if (done_one && done_two && errors_one + errors_two == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("%0d errors", errors_one + errors_two);
+      $display("UNIT FAIL");
+    end
   end
 
 endmodule
