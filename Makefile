@@ -1,0 +1,47 @@
+# Build of trevally_tfm
+
+FLOW_HOME ?= /opt/orfs/flow
+RUN ?= base
+PIXEL_LANES ?= 2
+NUM_CORES ?= 8
+
+WORK = $(CURDIR)/build/flow/$(RUN)
+RESULTS = $(WORK)/results/ihp-sg13g2/trevally_tfm/base
+REPORTS = $(WORK)/reports/ihp-sg13g2/trevally_tfm/base
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	PIXEL_LANES=$(PIXEL_LANES) NUM_CORES=$(NUM_CORES)
+
+SYNTH_INPUTS = $(wildcard design.json rtl/*.sv) constraints/trevally_tfm_func.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl \
+	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk
+
+.PHONY: synth floorplan place cells check-floorplan report-placed
+
+# Flow stages
+# Each stage starts afresh when its own scripts change, and ORFS redoes the stages after it
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# Checks and reports
+cells: $(RESULTS)/1_synth.odb
+	$(or $(PYTHON_EXE),python3) scripts/count_cells.py $(RESULTS)/1_2_yosys.v
+
+check-floorplan: $(RESULTS)/3_place.odb
+	openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl $(RESULTS)/3_place.odb
+
+report-placed: $(RESULTS)/3_place.odb
+	openroad -no_init -exit -threads 2 scripts/report_placed.tcl $(RESULTS)/3_place.odb

@@ -1,0 +1,67 @@
+# ORFS configuration of trevally_tfm
+
+TFM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = trevally_tfm
+export DESIGN_NICKNAME = trevally_tfm
+export NUM_CORES ?= 8
+
+# Sources and constraints
+ifneq ($(wildcard $(TFM_ROOT)/design.json),)
+export VERILOG_FILES = $(addprefix $(TFM_ROOT)/,$(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.load(open('$(TFM_ROOT)/design.json'))['files']))"))
+else
+export VERILOG_FILES = $(sort $(wildcard $(TFM_ROOT)/rtl/*.sv))
+endif
+export SDC_FILE = $(TFM_ROOT)/constraints/trevally_tfm_func.sdc
+export TFM_SDC = $(SDC_FILE)
+
+# Macros
+# Both SRAMs come from the kit. The platform's copy of the table macro's Liberty gives A_DOUT a
+# max_capacitance of 6.4e-14 pF, so every read output would break its limit.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+
+# Corners
+# Repair sees setup at the slow corner and hold at the fast one, as sign-off does
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+PIXEL_LANES ?= 2
+export VERILOG_TOP_PARAMS = PIXEL_LANES $(PIXEL_LANES)
+# The default ABC script gives slow logic in this kit; the area script maps for delay
+export ABC_AREA = 1
+# Map for the 120 MHz ECO target, since the ECO may not restructure logic
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+# Plain flops only with a single output, so that each one has sg13g2_sdfrbpq_1 as its scan twin
+export DONT_USE_CELLS += sg13g2_dfrbp_1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TFM_ROOT)/flow/core_area.tcl
+export POST_FLOORPLAN_TCL = $(TFM_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS = $(TFM_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(TFM_ROOT)/flow/fastroute.tcl
+# ABC leaves a buffer on most nets; repair adds what timing needs
+export REMOVE_ABC_BUFFERS = 1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+# Scan flops go in before the grid, since scan_replace crashes once the grid exists
+export PRE_PDN_TCL = $(TFM_ROOT)/flow/scan_replace.tcl
+export PDN_TCL = $(TFM_ROOT)/flow/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Caps local density, which keeps room beside every path for the 120 MHz ECO's buffers and sizes
+export PLACE_DENSITY = 0.60
