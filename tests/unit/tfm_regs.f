@@ -1,0 +1,2 @@
+rtl/tfm_clock_gate.sv
+rtl/tfm_regs.sv

@@ -1,0 +1,1 @@
+rtl/tfm_sequencer.sv
