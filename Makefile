@@ -16,7 +16,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/core_area.tcl flow/floorplan.tcl flow/tra
 	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk
 
-.PHONY: synth floorplan place cells check-floorplan report-placed
+.PHONY: synth floorplan place cells check-floorplan report-placed image-placed
 
 # Flow stages
 # Each stage starts afresh when its own scripts change, and ORFS redoes the stages after it
@@ -41,7 +41,11 @@ cells: $(RESULTS)/1_synth.odb
 	$(or $(PYTHON_EXE),python3) scripts/count_cells.py $(RESULTS)/1_2_yosys.v
 
 check-floorplan: $(RESULTS)/3_place.odb
-	openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl $(RESULTS)/3_place.odb
+	TFM_CHECK_DB=$(RESULTS)/3_place.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
 
 report-placed: $(RESULTS)/3_place.odb
-	openroad -no_init -exit -threads 2 scripts/report_placed.tcl $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+image-placed: $(RESULTS)/3_place.odb
+	TFM_IMAGE_DB=$(RESULTS)/3_place.odb TFM_IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 2 scripts/layout_image.tcl

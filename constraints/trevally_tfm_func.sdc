@@ -36,6 +36,14 @@ source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]
 set acq_ref [at_mean_arrival acq_clk]
 
+# Test controls in the flow
+# The flow times scan_en and test_mode against clk like a scan port, so that repair buffers
+# their fanout as a tree instead of a chain of single buffers
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$clk_ref -max [expr {0.2 * $clk_period}] [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_ref -min 0.0 [get_ports {scan_en test_mode}]
+}
+
 # Register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]

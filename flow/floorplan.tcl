@@ -27,8 +27,9 @@ set column_gap 100.0
 set columns_width [expr {3 * $sram_width + 2 * $column_gap}]
 set west_strip [snap [expr {($core_width - $columns_width) * 250.0 / 575.0}] $site_width]
 set column_x(ds) [expr {$core_x0 + $west_strip}]
-set column_x(hs) [snap [expr {$column_x(ds) + $sram_width + $column_gap}] $site_width]
-set column_x(mc) [snap [expr {$column_x(hs) + $sram_width + $column_gap}] $site_width]
+set column_pitch [expr {ceil(($sram_width + $column_gap) / $site_width) * $site_width}]
+set column_x(hs) [expr {$column_x(ds) + $column_pitch}]
+set column_x(mc) [expr {$column_x(hs) + $column_pitch}]
 set east_strip [expr {$core_x1 - $column_x(mc) - $sram_width}]
 
 # Table row
