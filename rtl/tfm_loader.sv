@@ -318,8 +318,9 @@ module tfm_loader (
     end
   end
 
-  // One copy per lane row, then one per buffer. Keep attributes stop synthesis from merging
-  // the copies, which would undo the placement next to each buffer.
+  // One copy per lane row, then one per buffer. Synthesis must not merge these copies, because
+  // each is placed next to its own buffer. The keep attributes preserve their names so that the
+  // flow can select them.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -353,8 +354,10 @@ module tfm_loader (
         lane_data[lane] <= broadcast_data;
         for (int mode = 0; mode < MODES; mode++) begin
           lane_addr[lane][mode] <= broadcast_addr[mode];
-          buffer_data[lane][mode] <= lane_data[lane];
-          buffer_addr[lane][mode] <= lane_addr[lane][mode];
+          if (lane_en[lane][mode]) begin
+            buffer_data[lane][mode] <= lane_data[lane];
+            buffer_addr[lane][mode] <= lane_addr[lane][mode];
+          end
         end
       end
     end
