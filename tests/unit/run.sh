@@ -33,4 +33,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 
 cd "$root"
 "$out/obj/V${module}_tb" "$@" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -qx "UNIT PASS"
+
+# Verilator prints its own report after $finish, so the verdict is the last UNIT line
+grep -E '^UNIT (PASS|FAIL)' "$out/run.log" | tail -1 | grep -qx "UNIT PASS" \
+  && ! grep -qE '^UNIT FAIL|%Error|Assertion failed' "$out/run.log"
