@@ -235,9 +235,9 @@ module trevally_tfm_tb;
   longint first_beat_cycles [$];
   int worst_first_beat_latency = 0;
 
-  // Host port, four-phase. Every bench process drives with nonblocking assignments on
-  // falling clock edges and samples there, so a sample shows what the last rising edge
-  // produced and what the design took at it.
+  // Host port, four-phase. Every bench process drives inputs and samples outputs on falling
+  // clock edges, half a cycle away from the design's edges, so no order of processes within
+  // a time step matters, in RTL or in a zero-delay netlist.
   realtime host_time = -1.0;
   bit reg_read_active = 1'b0;
   int reg_latency_limit = REG_LATENCY_LIMIT;
@@ -269,10 +269,10 @@ module trevally_tfm_tb;
     forever begin
       wait (host_pending);
       host_sync();
-      reg_we <= host_write;
-      reg_addr <= host_address;
-      reg_wdata <= host_wdata;
-      reg_req <= 1'b1;
+      reg_we = host_write;
+      reg_addr = host_address;
+      reg_wdata = host_wdata;
+      reg_req = 1'b1;
       reg_read_active = !host_write;
       waited = 0;
       do begin
@@ -289,7 +289,7 @@ module trevally_tfm_tb;
       host_rdata = reg_rdata;
       reg_accesses++;
       repeat (host_hold) @(negedge clk);
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       waited = 0;
       do begin
         @(negedge clk);
@@ -472,8 +472,11 @@ module trevally_tfm_tb;
   always @(negedge clk) begin
     if (!checks_armed || !rst_n) begin
       out_pending_valid = 1'b0;
-      if (out_beat != 0)
+      if (out_beat != 0) begin
         $display("output frame cut by core reset at beat %0d", out_beat);
+        void'(expected_frames.pop_front());
+        frame_mismatches = 0;
+      end
       out_beat = 0;
       first_beat_seen = 1'b0;
     end else begin
@@ -555,20 +558,20 @@ module trevally_tfm_tb;
     bit ready;
     accepted = 1'b0;
     while (stream_gap_percent > 0 && (next_random() % 100) < stream_gap_percent) begin
-      acq_tvalid <= 1'b0;
+      acq_tvalid = 1'b0;
       @(negedge acq_clk);
       if (stream_stop)
         return;
     end
-    acq_tdata <= data;
-    acq_tlast <= last;
-    acq_tuser <= user;
-    acq_tvalid <= 1'b1;
+    acq_tdata = data;
+    acq_tlast = last;
+    acq_tuser = user;
+    acq_tvalid = 1'b1;
     do begin
       ready = acq_tready === 1'b1;
       @(negedge acq_clk);
       if (stream_stop && !ready) begin
-        acq_tvalid <= 1'b0;
+        acq_tvalid = 1'b0;
         return;
       end
     end while (!ready);
@@ -639,7 +642,7 @@ module trevally_tfm_tb;
         stream_beat = i;
         send_beat(data, last, i == 0 && job.case_index >= 0, accepted);
       end
-      acq_tvalid <= 1'b0;
+      acq_tvalid = 1'b0;
       stream_time = $realtime;
       if (!accepted) begin
         stream_jobs.delete();
@@ -913,16 +916,23 @@ module trevally_tfm_tb;
     check_table_word(0, 0);
     reg_check(ADDR_STATUS, 32'd0);
 
-    // Slice 5 needs slices 0 to 4 since the last commit
+    // Slice 5 needs slices 0 to 4 since the last commit. Reads show the stored word, never
+    // the staged slices, and the commit goes to TABLE_ADDR as it is at the slice-5 write.
     reg_write(ADDR_TABLE_ADDR, 32'd7);
+    write_table_word(0, 7);
+    reg_write(ADDR_TABLE_ADDR, 32'd3);
     word = {6{32'hA5A5_0000}} ^ {32'd5, 32'd4, 32'd3, 32'd2, 32'd1, 32'd0};
+    reg_write(ADDR_TABLE_DATA0 + 16'd8, 32'h0123_4567);
     for (int j = 0; j < 4; j++)
       reg_write(ADDR_TABLE_DATA0 + 16'(4 * j), word[32 * j +: 32]);
     reg_write(ADDR_TABLE_DATA0 + 16'd20, word[191:160]);
     reg_check(ADDR_STATUS, 32'h0000_0010);
-    reg_check(ADDR_TABLE_ADDR, 32'd7);
+    reg_check(ADDR_TABLE_ADDR, 32'd3);
     clear_status();
+    reg_write(ADDR_TABLE_ADDR, 32'd7);
+    reg_check(ADDR_TABLE_DATA0, table_words[7][31:0]);
     reg_write(ADDR_TABLE_DATA0 + 16'd16, word[159:128]);
+    reg_check(ADDR_TABLE_DATA0 + 16'd16, table_words[7][159:128]);
     reg_write(ADDR_TABLE_DATA0 + 16'd20, word[191:160]);
     reg_check(ADDR_STATUS, 32'd0);
     reg_check(ADDR_TABLE_ADDR, 32'd8);
@@ -1115,10 +1125,10 @@ module trevally_tfm_tb;
                                    output logic [31:0] rdata);
     int waited;
     host_sync();
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
     reg_read_active = !write;
     @(negedge clk);
     #(0.23 * period_ns);
@@ -1139,7 +1149,7 @@ module trevally_tfm_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     do
       @(negedge clk);
     while (reg_ack !== 1'b0);
@@ -1166,9 +1176,27 @@ module trevally_tfm_tb;
 
     configure(NOMINAL);
     clear_status();
-    set_run(1'b1, 4'b1111);
+    set_run(1'b1);
 
-    // Read held across a reset during accumulation
+    // Reset in mid-drain, which loses the rest of the frame
+    queue_frame(NOMINAL);
+    wait (out_beat >= 300);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    idle(10);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+    frames_since_reset = 0;
+    idle(20);
+    if (frames_received != 0)
+      report_error("frame cut by core reset was completed");
+    check_reset_values();
+
+    // Read held across a reset during accumulation, with reg_irq high before it
+    write_settings(NOMINAL);
+    set_run(1'b1, 4'b1111);
+    reg_write(ADDR_THRESHOLD, 32'd0);
+    check_irq(1'b1, "WRITE_REJECTED before reset");
     queue_frame(NOMINAL);
     wait (stream_beat >= 100 * BEATS_PER_PAIR);
     held_across_reset(1'b0, ADDR_GAIN_DS, '0, 25, rdata);
@@ -1395,7 +1423,7 @@ module trevally_tfm_tb;
         run_settings();
       end
       "core_reset": begin
-        watchdog_cycles = 260000;
+        watchdog_cycles = 400000;
         run_core_reset();
       end
       "acq_reset": begin
