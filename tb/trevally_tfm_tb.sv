@@ -781,7 +781,6 @@ module trevally_tfm_tb;
     clear_status();
     set_run(1'b1, 4'b0001);
 
-
     queue_frame(NOMINAL);
     queue_frame(NOMINAL_B);
     wait_frames(2, 300000);
@@ -791,7 +790,7 @@ module trevally_tfm_tb;
     if (frame_cycles > FRAME_PERIOD_GOAL)
       report_error($sformatf("frame period %0d cycles, goal %0d", frame_cycles,
                              FRAME_PERIOD_GOAL));
-    reg_check(ADDR_STATUS, 32'h0002_0002, 32'hFFFF_0003);
+    check_frame_end(2);
     check_irq(1'b1, "after two frames");
     reg_write(ADDR_STATUS, 32'h0000_0002);
     check_irq(1'b0, "after FRAME_DONE cleared");
@@ -808,7 +807,7 @@ module trevally_tfm_tb;
     reg_check(ADDR_ID, ID_VALUE);
     reg_check(16'h003, ID_VALUE);
     reg_check(ADDR_CTRL, 32'd0);
-    reg_check(ADDR_STATUS, 32'd0, ~(32'd1 << STATUS_ACQ_RESET));
+    reg_check(ADDR_STATUS, 32'd0);
     for (int m = 0; m < 3; m++) begin
       reg_check(ADDR_GATE_START_DS + 16'(4 * m), 32'd0);
       reg_check(ADDR_GAIN_DS + 16'(4 * m), GAIN_RESET);
@@ -995,7 +994,7 @@ module trevally_tfm_tb;
     clear_status();
     reg_write(ADDR_CTRL, 32'd1 << CTRL_ABORT);
     reg_check(ADDR_CTRL, 32'd0);
-    wait_status(STATUS_BUSY, 1'b0, 3000, "ABORT with RUN clear");
+    wait_status(STATUS_BUSY, 1'b0, ABORT_LIMIT, "ABORT with RUN clear");
     reg_check(ADDR_GAIN_DS + 16'd8, shadow[6]);
     reg_check(ADDR_STATUS, 32'd0);
 
@@ -1057,7 +1056,7 @@ module trevally_tfm_tb;
     set_run(1'b1, 4'b0001);
     queue_frame(NOMINAL);
     wait_frames(1, 150000);
-    wait_status(STATUS_BUSY, 1'b0, 100, "after frame 1");
+    check_frame_end(1);
     reg_check(ADDR_STATUS, 32'h0001_0002, 32'hFFFF_001F);
     check_irq(1'b1, "FRAME_DONE with enable");
     reg_write(ADDR_STATUS, 32'h0000_0002);
@@ -1111,7 +1110,7 @@ module trevally_tfm_tb;
     clear_status();
     check_settings(CHANGED);
     wait_frames(2, 150000);
-    wait_status(STATUS_BUSY, 1'b0, 100, "after frame 2");
+    check_frame_end(2);
     reg_write(ADDR_TABLE_ADDR, 32'(changed_words[0]));
     reg_read(ADDR_TABLE_DATA0, rdata);
     if (rdata !== table_words[table_new * 256 + changed_words[0]][31:0])
@@ -1303,7 +1302,7 @@ module trevally_tfm_tb;
     idle(600);
     reg_check(ADDR_STATUS, 32'h0000_0001, 32'h0000_001F);
     reg_write(ADDR_CTRL, 32'h0000_0203);
-    wait_status(STATUS_BUSY, 1'b0, 3000, "ABORT of a stopped frame");
+    wait_status(STATUS_BUSY, 1'b0, ABORT_LIMIT, "ABORT of a stopped frame");
     reg_check(ADDR_CTRL, 32'h0000_0201);
     reg_check(ADDR_STATUS, 32'd0, 32'h0000_001F);
 
@@ -1377,7 +1376,7 @@ module trevally_tfm_tb;
       set_run(1'b1);
       queue_frame(cases[i]);
       wait_frames(i + 1, 160000);
-      idle(50);
+      check_frame_end(i + 1);
     end
   endtask
 
