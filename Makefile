@@ -11,7 +11,7 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/trevally_tfm/base
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	PIXEL_LANES=$(PIXEL_LANES) NUM_CORES=$(NUM_CORES)
 
-SYNTH_INPUTS = $(wildcard design.json rtl/*.sv) constraints/trevally_tfm_func.sdc
+SYNTH_INPUTS = $(or $(VERILOG_FILES),$(wildcard design.json rtl/*.sv)) constraints/trevally_tfm_func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk

@@ -2,16 +2,19 @@
 
 read_db $::env(TFM_IMAGE_DB)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::fit
+# Cells, macros and pins only, since the supply straps would cover the die
+set view {}
+foreach {control visible} {
+  Layers/* false
+  Nets/* false
+  Instances/* true
+  Shape\ Types/Pins true
+  Misc/Instances/Blockages true
+  Misc/Scale\ bar true
+  Misc/Detailed\ view true
+} {
+  lappend view -display_option [list $control $visible]
+}
 
-# About 1000 pixels across the die
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1000.0}] $::env(TFM_IMAGE)
+save_image -resolution [expr {$width / 700.0}] {*}$view $::env(TFM_IMAGE)

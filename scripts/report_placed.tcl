@@ -13,6 +13,11 @@ proc report_timing_at {label} {
   report_checks -path_delay max -corner slow -group_path_count 12 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+
+  # SRAM reads, which carry most of the clock-to-output and no logic
+  foreach pins {*u_mem/B_DOUT* *u_mem/A_DOUT*} {
+    report_checks -path_delay max -corner slow -through [get_pins $pins] -digits 3
+  }
 }
 
 # Base

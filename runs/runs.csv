@@ -1,0 +1,6 @@
+run,stage,pixel_lanes,clk_ns,wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_mm2,utilization_pct,std_cells,record
+synth_lanes2,synth,2,8.333,,,,,,,,41906,synth_lanes.rst
+synth_lanes1,synth,1,8.333,,,,,,,,27584,synth_lanes.rst
+place_base,place,2,8.696,0.552,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
+place_base_eco_view,place,2,8.333,0.189,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
+check_flipped_macro,check,2,,,,,,,5.129,,41118,check_flipped_macro.rst
