@@ -159,30 +159,76 @@ module tfm_fusion #(
     end
   end
 
-  // Multiplier stage 1, two 24 x 8 partial products per mode
-  logic signed [32:0] partial_low [3];
-  logic signed [32:0] partial_high [3];
+  // Multiplier stage 1. The sixteen rows of sum x gain are reduced to two by carry-save
+  // adders written out here, because synthesis maps a plain multiply to a chain of row
+  // adders. Each row carries its sign bit inverted and one constant row takes back the
+  // offset, so no row needs sign extension.
+  localparam int PRODUCT_BITS = 41;
+  localparam int LEVELS = 6;
+  localparam int ROWS [LEVELS+1] = '{17, 12, 8, 6, 4, 3, 2};
 
-  always_ff @(posedge fusion_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      partial_low <= '{default: '0};
-      partial_high <= '{default: '0};
-    end else begin
-      for (int mode = 0; mode < 3; mode++) begin
-        partial_low[mode] <= sum_q[mode] * $signed({1'b0, gain_q[mode][7:0]});
-        partial_high[mode] <= sum_q[mode] * $signed({1'b0, gain_q[mode][15:8]});
+  typedef logic [PRODUCT_BITS-1:0] row_t;
+
+  // Sum of -2^(23+j) over the sixteen rows, modulo 2^41
+  localparam row_t SIGN_CORRECTION = (row_t'(1) << 40) | (row_t'(1) << 39) | (row_t'(1) << 23);
+
+  row_t tree [3][LEVELS+1][17];
+  row_t carry_save [3][2];
+
+  always_comb begin
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int level = 0; level <= LEVELS; level++) begin
+        for (int row = 0; row < 17; row++) begin
+          tree[mode][level][row] = '0;
+        end
+      end
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        tree[mode][0][bit_index] = row_t'({~(gain_q[mode][bit_index] & sum_q[mode][23]),
+                                          {23{gain_q[mode][bit_index]}} & sum_q[mode][22:0]})
+                                   << bit_index;
+      end
+      tree[mode][0][16] = SIGN_CORRECTION;
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int group = 0; group < ROWS[level] / 3; group++) begin
+          tree[mode][level+1][2*group] = tree[mode][level][3*group]
+                                         ^ tree[mode][level][3*group+1]
+                                         ^ tree[mode][level][3*group+2];
+          tree[mode][level+1][2*group+1] = ((tree[mode][level][3*group]
+                                             & tree[mode][level][3*group+1])
+                                            | (tree[mode][level][3*group]
+                                               & tree[mode][level][3*group+2])
+                                            | (tree[mode][level][3*group+1]
+                                               & tree[mode][level][3*group+2])) << 1;
+        end
+        for (int rest = 0; rest < ROWS[level] % 3; rest++) begin
+          tree[mode][level+1][2*(ROWS[level]/3)+rest] = tree[mode][level][3*(ROWS[level]/3)+rest];
+        end
       end
     end
   end
 
-  // Multiplier stage 2, sum, shift and saturate
+  always_ff @(posedge fusion_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        carry_save[mode][0] <= '0;
+        carry_save[mode][1] <= '0;
+      end
+    end else begin
+      for (int mode = 0; mode < 3; mode++) begin
+        carry_save[mode][0] <= tree[mode][LEVELS][0];
+        carry_save[mode][1] <= tree[mode][LEVELS][1];
+      end
+    end
+  end
+
+  // Multiplier stage 2, add, shift and saturate
   logic signed [40:0] product [3];
   logic signed [28:0] shifted [3];
   logic signed [15:0] scaled [3];
 
   always_comb begin
     for (int mode = 0; mode < 3; mode++) begin
-      product[mode] = (41'(partial_high[mode]) <<< 8) + 41'(partial_low[mode]);
+      product[mode] = carry_save[mode][0] + carry_save[mode][1];
       shifted[mode] = product[mode][40:12];
     end
   end
@@ -371,7 +417,8 @@ module tfm_fusion #(
     end else begin
       if (out_free) begin
         out_beat <= skid_valid ? skid_beat : skid_in;
-      end else if (move) begin
+      end
+      if (!skid_valid) begin
         skid_beat <= skid_in;
       end
     end

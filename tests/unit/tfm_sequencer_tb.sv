@@ -4,7 +4,6 @@ module tfm_sequencer_tb;
   localparam int T_RD = 12;
   localparam int T_WR = 12;
   localparam int LAST_WRITE_DELAY = 528;
-  localparam int PREFETCH_CYCLES = 40;
 
   logic clk = 1'b0;
   logic rst_core_n = 1'b0;
@@ -124,6 +123,7 @@ module tfm_sequencer_tb;
   end
 
   // Interpolator model: the first-cell nodes land some cycles after the request
+  int prefetch_latency = 40;
   int prefetch_wait = 0;
   logic [7:0] prefetched_pair;
 
@@ -133,7 +133,7 @@ module tfm_sequencer_tb;
       prefetch_wait <= 0;
     end else if (prefetch_req) begin
       prefetch_ready <= 1'b0;
-      prefetch_wait <= PREFETCH_CYCLES;
+      prefetch_wait <= prefetch_latency;
       prefetched_pair <= prefetch_pair;
     end else begin
       if (prefetch_wait > 0) begin
@@ -238,7 +238,8 @@ module tfm_sequencer_tb;
         check(load_go, $sformatf("no load_go with slot %0d", slot_pair));
       end
       if (slot_pair == 8'd0) begin
-        check(reads_done_at < 0 || (cycle > reads_done_at), "slot 0 before fusion read out");
+        check(last_write_at.size() == 0, "slot 0 before the last write of the frame before");
+        check(fusion_started < 0 || cycle > fusion_started + 1024, "slot 0 before fusion read out");
         if (frame_slot0_at >= 0) begin
           frame_period = cycle - frame_slot0_at;
         end
@@ -459,6 +460,37 @@ module tfm_sequencer_tb;
     wait_idle("framing error with pair 255 pending", 300000);
     expect_fused(1, "framing error with pair 255 pending");
 
+    // A slow prefetch holds the slot back, and a framing error then drops the waiting pair
+    core_reset();
+    run = 1'b1;
+    wait (pair_done && pair_index == 8'd50);
+    prefetch_latency = 700;
+    wait (pair_done && pair_index == 8'd51);
+    check(slot_pair == 8'd50, "slot 51 started before its prefetch");
+    wait_cycles(5);
+    framing_error();
+    prefetch_latency = 40;
+    wait_cycles(3);
+    run = 1'b0;
+    wait (slot_start);
+    check(slot_pair == 8'd0, $sformatf("slot %0d of a dropped frame started", slot_pair));
+    wait_idle("framing error with a waiting pair", 300000);
+    expect_fused(1, "framing error with a waiting pair");
+
+    // A framing error while pair 255 waits for its slot leaves that frame alone
+    core_reset();
+    run = 1'b1;
+    wait (pair_done && pair_index == 8'd254);
+    prefetch_latency = 700;
+    wait (pair_done && pair_index == 8'd255);
+    wait_cycles(5);
+    check(loading, "next frame loading with pair 255 waiting");
+    framing_error();
+    run = 1'b0;
+    prefetch_latency = 40;
+    wait_idle("framing error with pair 255 waiting", 300000);
+    expect_fused(1, "framing error with pair 255 waiting");
+
     // Abort while idle changes nothing
     pulse_abort();
     wait_cycles(10);
@@ -484,6 +516,14 @@ module tfm_sequencer_tb;
 
     $display("%0d checks", checks);
     $c("Verilated::threadContextp()->quiet(true);");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    repeat (4000000) @(posedge clk);
+    $display("FAIL: watchdog");
+    errors++;
     $finish;
   end
 
