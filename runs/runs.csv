@@ -1,6 +1,9 @@
 run,stage,pixel_lanes,clk_ns,wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_mm2,utilization_pct,std_cells,record
 synth_lanes2,synth,2,8.333,,,,,,,,41906,synth_lanes.rst
 synth_lanes1,synth,1,8.333,,,,,,,,27584,synth_lanes.rst
-place_base,place,2,8.696,0.552,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
-place_base_eco_view,place,2,8.333,0.189,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
+synth_base,synth,2,8.333,,,,,,,,41129,synth_lanes.rst
+place_lanes2,place,2,8.696,0.552,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
+place_lanes2_eco_view,place,2,8.333,0.189,0.000,-0.710,0,,5.129,53.2,41118,place_base.rst
 check_flipped_macro,check,2,,,,,,,5.129,,41118,check_flipped_macro.rst
+place_base_13effd2,place,2,8.696,0.678,0.000,-0.706,0,,5.150,53.1,40871,place_base.rst
+place_base_13effd2_eco_view,place,2,8.333,0.315,0.000,-0.706,0,,5.150,53.1,40871,place_base.rst

@@ -3,25 +3,27 @@ Synthesis at one and two pixel lanes
 
 We synthesized trevally_tfm with the ORFS configuration in flow/config.mk at
 ``PIXEL_LANES`` = 2 and 1 (``make synth RUN=lanes2`` and ``RUN=lanes1``), with ABC's area
-script mapping for 8.333 ns at the slow corner. The netlists were built from the working tree
-at commit ae22304, which then held uncommitted edits of tfm_loader and tfm_fusion, so the
-counts will move a little when those land. The counts come from ``make cells``
+script mapping for 8.333 ns at the slow corner. The first netlists were built from the working
+tree at commit ae22304, which then held uncommitted edits of tfm_loader and tfm_fusion (marked
+ae22304+ below). Once the loader had landed we synthesized two lanes again from a clean export
+of commit 13effd2 (``RUN=base``). The counts come from ``make cells``
 (scripts/count_cells.py).
 
 Results
 -------
 
-================================================  ===============  ===============
-Figure                                            PIXEL_LANES = 2  PIXEL_LANES = 1
-================================================  ===============  ===============
-Logic cells (flops and clock gates included)      32,285           25,448
-Flops                                             5,205            4,099
-Clock gates (sg13g2_slgcp_1)                      11               8
-Tied pins, one tie cell each after floorplan      4,241            3,473
-ABC buffers, removed in the floorplan step        9,619            2,134
-Macros                                            15               12
-Cell area without buffers and ties (um2)          496,502          389,262
-================================================  ===============  ===============
+================================================  ==========  ==========  ==========
+Figure                                            2 lanes     2 lanes     1 lane
+                                                  13effd2     ae22304+    ae22304+
+================================================  ==========  ==========  ==========
+Logic cells (flops and clock gates included)      32,017      32,285      25,448
+Flops                                             5,237       5,205       4,099
+Clock gates (sg13g2_slgcp_1)                      11          11          8
+Tied pins, one tie cell each after floorplan      4,240       4,241       3,473
+ABC buffers, removed in the floorplan step        9,110       9,619       2,134
+Macros                                            15          15          12
+Cell area without buffers and ties (um2)          503,630     496,502     389,262
+================================================  ==========  ==========  ==========
 
 The eleven clock gates at two lanes are the ones in the RTL (loader, interpolator, six lanes,
 fusion datapath, column tracker and the table staging register), so synthesis keeps them all.
@@ -38,10 +40,10 @@ Choice
 
 We keep two lanes. One lane saves about 6,800 logic cells and three macros, but a pair then
 takes 1,024 cycles and a frame about 263,000, which misses the specification's limit of
-132,200 cycles per frame by a factor of two. At two lanes the logic is 285 cells above the
-top of the planned 25,000 to 32,000.
+132,200 cycles per frame by a factor of two. At two lanes the logic is at the top of the
+planned 25,000 to 32,000 cells.
 
-The 4,241 tie cells are more than the 3,700 that the plan counted, because repair_tie_fanout
+The 4,240 tie cells are more than the 3,700 that the plan counted, because repair_tie_fanout
 gives every tied macro pin its own tie. Ties may be shared up to the fanout limit of 8, which
 would leave about 530, and that is left for the next stage.
 
