@@ -92,6 +92,16 @@ module tfm_fusion_tb;
   assign hs_rdata = {bank_q[1][1], bank_q[0][1]};
   assign mc_rdata = {bank_q[1][2], bank_q[0][2]};
 
+  // The datapath clock gate is open a cycle ahead of every read
+  logic gate_open_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rd_en != 2'b00) begin
+      check(gate_open_before, "read without the clock gate open the cycle before");
+    end
+    gate_open_before <= dut.gate_enable;
+  end
+
   // Reference arithmetic
   function automatic int scale(input logic signed [23:0] sum, input logic [15:0] gain_value);
     longint product;
