@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 SYNTH_INPUTS = $(or $(VERILOG_FILES),$(wildcard design.json rtl/*.sv)) constraints/trevally_tfm_func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 
 .PHONY: synth floorplan place cells check-floorplan report-placed image-placed
 
@@ -41,7 +41,7 @@ cells: $(RESULTS)/1_synth.odb
 	$(or $(PYTHON_EXE),python3) scripts/count_cells.py $(RESULTS)/1_2_yosys.v
 
 check-floorplan: $(RESULTS)/3_place.odb
-	TFM_CHECK_DB=$(RESULTS)/3_place.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
+	TFM_CHECK_DB=$(RESULTS)/3_place.odb TFM_REQUIRE_CHAINS=1 openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
 
 report-placed: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed

@@ -25,6 +25,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
   # Held low in functional operation, left free in the flow for the same reason
   set_case_analysis 0 [get_ports scan_en]
+  # The tester holds the scan inputs outside a shift, and with scan_en low no flop reads them
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Port environment
@@ -36,12 +38,15 @@ source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]
 set acq_ref [at_mean_arrival acq_clk]
 
-# Test controls in the flow
-# The flow times scan_en and test_mode against clk like a scan port, so that repair buffers
-# their fanout as a tree instead of a chain of single buffers
+# Test inputs in the flow
+# The flow times the test inputs like scan ports, so that repair buffers the fanout of scan_en
+# and test_mode as a tree and the first flop of each chain has a constrained scan input
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$clk_ref -max [expr {0.2 * $clk_period}] [get_ports {scan_en test_mode}]
-  set_input_delay {*}$clk_ref -min 0.0 [get_ports {scan_en test_mode}]
+  set clk_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$clk_ref -max [expr {0.2 * $clk_period}] $clk_test_inputs
+  set_input_delay {*}$clk_ref -min 0.0 $clk_test_inputs
+  set_input_delay {*}$acq_ref -max [expr {0.2 * $acq_period}] [get_ports {scan_in[8]}]
+  set_input_delay {*}$acq_ref -min 0.0 [get_ports {scan_in[8]}]
 }
 
 # Register port
@@ -67,12 +72,9 @@ set_output_delay {*}$acq_ref -max 9.0 [get_ports acq_tready]
 set_output_delay {*}$acq_ref -min 0.0 [get_ports acq_tready]
 
 # Scan outputs
-# Chains 0 to 7 shift on clk and chain 8 on acq_clk. scan_in, scan_en and test_mode are static here.
-set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$clk_ref -max [expr {0.2 * $clk_period}] $scan_clk_outputs
-set_output_delay {*}$clk_ref -min 0.0 $scan_clk_outputs
-set_output_delay {*}$acq_ref -max [expr {0.2 * $acq_period}] [get_ports {scan_out[8]}]
-set_output_delay {*}$acq_ref -min 0.0 [get_ports {scan_out[8]}]
+# Only the tester reads scan_out, and only in scan shift, so in functional operation each one
+# keeps a bound from its chain's last flop in place of a port budget
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n and acq_rst_n are asserted without a clock and released through two-flop synchronizers,

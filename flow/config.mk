@@ -61,6 +61,8 @@ export PRE_PDN_TCL = $(TFM_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(TFM_ROOT)/flow/pdn.tcl
 
 # Placement
+export POST_GLOBAL_PLACE_TCL = $(TFM_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TFM_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Caps local density, which keeps room beside every path for the 120 MHz ECO's buffers and sizes

@@ -339,6 +339,7 @@ if {$stitched == 0} {
   }
 } else {
   set chains 0
+  set lengths {}
   for {set chain 0} {$chain < 9} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set length 0
@@ -358,6 +359,9 @@ if {$stitched == 0} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_sdf* $master]} {
         incr length
+        if {$length == 1} {
+          set tail [$inst getName]
+        }
         set net [[$inst findITerm SCD] getNet]
       } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
         set net [[$inst findITerm A] getNet]
@@ -368,8 +372,15 @@ if {$stitched == 0} {
     set reaches [expr {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"}]
     result $reaches "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $length flops"
     incr chains $reaches
+    lappend lengths $length
+    if {$length > 0} {
+      result [expr {![regexp {meta|release_q\\?\[0\\?\]} $tail]}] "chain $chain ends on $tail, not on a synchronizer's first stage"
+    }
   }
   result [expr {$chains == 9}] "$chains of 9 chains complete"
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  result [expr {$shortest >= 0.9 * $longest}] "chains of $shortest to $longest flops, balanced within 10%"
 }
 
 if {$misses} {
