@@ -2,12 +2,12 @@ Floorplan and placement of the base at 8.696 ns
 ===============================================
 
 This run took the two-lane netlist of commit 13effd2 through floorplan, scan replacement,
-power grid and timing-driven placement (``make place RUN=base``, 4 threads). Global placement
-took 5 minutes, repair and detailed placement one minute each. Timing comes from
+power grid, timing-driven global placement, chain stitching, repair, detailed placement and a
+setup repair with 0.4 ns of margin (``make place RUN=base``, 8 threads). Global placement took
+5 minutes, repair and detailed placement 3.5 minutes together. Timing comes from
 ``make report-placed`` at the slow corner with placement parasitics, ideal clocks, 5% OCV
-derates and 0.25 ns setup uncertainty, on the scan netlist with its 11 clock gates. The same
-database is then timed again with clk at 8.333 ns. An earlier run on the working tree of
-ae22304 (``RUN=lanes2``, 8 threads) gave nearly the same figures and is kept in the table.
+derates and 0.25 ns setup uncertainty, on the scan netlist with its 11 clock gates and nine
+stitched chains. The same database is then timed again with clk at 8.333 ns.
 
 Floorplan
 ---------
@@ -19,61 +19,77 @@ The core was sized from the netlist, as flow/core_area.tcl and flow/floorplan.tc
    Floorplan: strips 230.4 west and 299.0 east, 131.5 and 201.3 beside row T
    Floorplan: ch0 155.0, centre 271.1 below and 270.6 above row T, ch1 153.9 um
 
-After placement the 40,871 cells take 647,541 um2, 1.6% over the estimate, and the floorplan
-check reads 53.1% utilization. ``make check-floorplan`` passes every item. The chains are not
-stitched yet, so their count was skipped.
+After placement the 40,923 cells take 648,044 um2, 1.6% over the estimate, and the floorplan
+check reads 53.1% utilization. ``make check-floorplan`` passes every item, including nine
+complete chains of 551 to 586 flops, none of which ends on a synchronizer's first stage.
 
 .. image:: place_base.png
 
 Results
 -------
 
-=================================  ==============  ==============  ==============
-Figure                             13effd2         13effd2         ae22304+
-                                   clk 8.696 ns    clk 8.333 ns    clk 8.696 ns
-=================================  ==============  ==============  ==============
-Setup WNS, slow corner (ns)        +0.678          +0.315          +0.552
-Setup TNS (ns)                     0.000           0.000           0.000
-Hold WNS, ideal clocks (ns)        -0.706          -0.706          -0.710
-Standard cells                     40,871          40,871          41,118
-Utilization                        53.1%           53.1%           53.2%
-Trial global route overflow        0               0               0
-=================================  ==============  ==============  ==============
+==============================================  ==========  ==========  ==========  ==========
+Run                                             WNS 8.696   TNS 8.696   WNS 8.333   TNS 8.333
+==============================================  ==========  ==========  ==========  ==========
+ae22304+, chains open                           +0.552      0.000       +0.189      0.000
+13effd2, chains open                            +0.678      0.000       +0.315      0.000
+13effd2, chains stitched                        +0.254      0.000       -0.109      -1.711
+13effd2, stitched, setup repair (this run)      +0.426      0.000       +0.063      0.000
+==============================================  ==========  ==========  ==========  ==========
 
-Both periods meet the placed target of -0.43 ns with margin. The worst path at both periods
-is inside tfm_delay_interp::
+Setup slack is in ns at the slow corner. Hold against ideal clocks is -0.654 ns in the last run,
+the trial global route leaves no overflow, and the last run has 40,923 standard cells at 53.1%
+utilization. Both periods meet the placed target of -0.43 ns.
+
+The worst path at both periods is inside tfm_delay_interp::
 
    Startpoint: u_interp.tag_word[7]$_DFFE_PN0P_
-   Endpoint: u_interp.prefetch[219]$_DFFE_PN0P_
-        8    0.106    0.672    0.753    0.753 ^ u_interp.tag_word[7]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
-        7    0.028    0.122    0.417    1.169 ^ place16967/X (sg13g2_buf_2)
-        8    0.042    0.272    0.321    1.491 ^ place16966/X (sg13g2_buf_1)
-        7    0.037    0.243    0.358    1.849 ^ place16965/X (sg13g2_buf_1)
-        8    0.039    0.257    0.360    2.209 ^ place16964/X (sg13g2_buf_1)
-        8    0.030    0.200    0.319    2.527 ^ place16963/X (sg13g2_buf_1)
-        7    0.027    0.178    0.283    2.811 ^ place16962/X (sg13g2_buf_1)
+   Endpoint: u_interp.prefetch[258]$_DFFE_PN0P_
+        2    0.086    0.547    0.670    0.670 ^ u_interp.tag_word[7]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+        8    0.070    0.234    0.451    1.121 ^ fanout18938/X (sg13g2_buf_2)
+        7    0.028    0.108    0.278    1.399 ^ place16967/X (sg13g2_buf_2)
+        8    0.043    0.278    0.320    1.719 ^ place16966/X (sg13g2_buf_1)
+        7    0.037    0.243    0.361    2.079 ^ place16965/X (sg13g2_buf_1)
+        8    0.038    0.246    0.352    2.431 ^ place16964/X (sg13g2_buf_1)
+        8    0.030    0.198    0.314    2.745 ^ place16963/X (sg13g2_buf_1)
+        7    0.028    0.189    0.290    3.035 ^ place16962/X (sg13g2_buf_1)
    ...
-        8    0.161    0.138    0.271    6.829 ^ place14633/X (sg13g2_buf_8)
-        8    0.067    0.219    0.377    7.207 ^ place14630/X (sg13g2_buf_2)
-                                        7.384   data arrival time
-                                        0.678   slack (MET)
+        8    0.065    0.215    0.379    7.443 ^ place14630/X (sg13g2_buf_2)
+        1    0.007    0.129    0.191    7.634 v _62623_/Y (sg13g2_a21oi_1)
+                                        7.634   data arrival time
+                                        0.426   slack (MET)       0.063 at 8.333 ns
 
 The logic between the registers is about 4 ns, so the RTL is not the limit. Timing-driven
-global placement fixed the fanout of the tag bit with a chain of six buffers, which costs
-2.06 ns, and the next eight paths start at the same bit. Timing repair after the clock tree
-should rebuild that chain as a tree, so no RTL change is asked for.
+global placement fixes the fanout of the tag bit with a chain of six single buffers, and the
+next eight paths start at the same bit. Stitching then hung a scan input on the bit, repair
+put one more buffer (fanout18938) ahead of the chain, and the 8.333 ns view fell to -0.109 ns.
+The setup repair after detailed placement (flow/place_repair.tcl) upsized that buffer and
+stopped once every path had 0.4 ns. The chain itself is still there and is the first thing to
+rebuild when the clock tree takes margin away. No RTL change is asked for.
+
+Stitching also gave the scan ports paths in functional mode, and ``signoff run --early`` on
+the stitched database then failed two items::
+
+   fail input_delay/func: 9 inputs have no set_input_delay: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 4 more
+   fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: no [[timing.port]] gives output_ns (the SDC has [0, 1.739] ns as written at slow_1p08V_125C)
+
+The limits give the scan ports a budget in scan shift only. The functional SDC now holds
+scan_in by case analysis, as it holds scan_en and test_mode, and bounds each scan_out by
+set_max_delay in place of the 20% output delay it had. After that the early run on this run's
+database passes lock, sdc, constrained and exceptions. The flow still times scan_in, scan_en and test_mode like
+scan ports, so that repair builds the scan_en tree and constrains the first flop of each chain.
 
 The SRAM reads keep their margin, with the capture flop at the pins::
 
-   7.013    7.013 ^ u_sbuf_l0_ds.u_mem/B_DOUT[30] (RM_IHPSG13_2P_512x32_c2_bm_bist)
-   0.021    7.034 ^ u_lane_l0_ds.sample_word[30]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
-            1.045   slack (MET)        0.682 at 8.333 ns
+   7.011    7.011 ^ u_sbuf_l0_ds.u_mem/B_DOUT[30] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+            1.050   slack (MET)        0.687 at 8.333 ns
    5.449    5.449 ^ u_table_2.u_mem/A_DOUT[62] (RM_IHPSG13_1P_256x64_c2_bm_bist)
-            1.873   slack (MET)        1.510 at 8.333 ns
+            1.870   slack (MET)        1.507 at 8.333 ns
 
 The hold misses are the SRAM input hold times against ideal clocks, for example
 ``u_lane_l1_hs.acc_a_wdata[22]`` to ``u_acc_l1_hs.u_mem`` and ``u_regs.cfg_table_wdata[49]``
-to ``u_table_0.u_mem``, both at -0.288 ns at the fast corner, and -0.706 ns at the slow one.
+to ``u_table_0.u_mem``, both at -0.288 ns at the fast corner in the unstitched run, and
+-0.654 ns at the slow one in this run.
 They are for hold repair after the clock tree.
 
 Congestion
@@ -82,10 +98,10 @@ Congestion
 A trial global route of the placed database (flow/fastroute.tcl settings) needed 18 extra
 iterations and then left no overflow::
 
-   Metal2          276516         67097           24.27%             0 /  0 /  0
-   Metal3          488745        137674           28.17%             0 /  0 /  0
-   Metal4          680603         52582            7.73%             0 /  0 /  0
-   Metal5          875537        107504           12.28%             0 /  0 /  0
+   Metal2          276516         68145           24.64%             0 /  0 /  0
+   Metal3          488745        148099           30.30%             0 /  0 /  0
+   Metal4          680603         57190            8.40%             0 /  0 /  0
+   Metal5          875537        133700           15.27%             0 /  0 /  0
 
 The picture shows where the room is. The logic gathers in the two centre bands and in thin
 strips along the pin edges of rows A and D, and the column gaps and both channels are still
@@ -107,9 +123,7 @@ connected on the placed database.
 Not checked
 -----------
 
-The scan chains are not stitched, so the 5,237 scan inputs are open and check_setup counts
-them as unconstrained endpoints. One SRAM address pin (``u_acc_l1_ds.u_mem/B_ADDR[4]``) is
-0.11 ns over its 0.595 ns slew limit. Clock tree, routing and sign-off were not run. The 11
-input ports without a delay are the two reset ports, which have a bound instead, and the nine
-scan inputs, which are static in functional mode. ``signoff run --early`` on the ae22304+
-database passed lock, sdc, constrained and exceptions.
+Two SRAM input pins (``u_acc_l1_ds.u_mem/B_ADDR[4]`` by 0.09 ns, ``u_table_0.u_mem/A_DIN[1]``
+by less than 0.01 ns) are over their 0.595 ns slew limit. The chains were traced by the
+floorplan check but not shifted in simulation. Clock tree, hold repair, routing and the full
+sign-off run were not done.

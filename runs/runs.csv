@@ -7,3 +7,7 @@ place_lanes2_eco_view,place,2,8.333,0.189,0.000,-0.710,0,,5.129,53.2,41118,place
 check_flipped_macro,check,2,,,,,,,5.129,,41118,check_flipped_macro.rst
 place_base_13effd2,place,2,8.696,0.678,0.000,-0.706,0,,5.150,53.1,40871,place_base.rst
 place_base_13effd2_eco_view,place,2,8.333,0.315,0.000,-0.706,0,,5.150,53.1,40871,place_base.rst
+place_base_stitched,place,2,8.696,0.254,0.000,-0.652,,,5.150,53.1,,place_base.rst
+place_base_stitched_eco_view,place,2,8.333,-0.109,-1.711,-0.652,,,5.150,53.1,,place_base.rst
+place_base_repaired,place,2,8.696,0.426,0.000,-0.654,0,,5.150,53.1,40923,place_base.rst
+place_base_repaired_eco_view,place,2,8.333,0.063,0.000,-0.654,0,,5.150,53.1,40923,place_base.rst
