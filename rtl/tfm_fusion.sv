@@ -172,38 +172,45 @@ module tfm_fusion #(
   // Sum of -2^(23+j) over the sixteen rows, modulo 2^41
   localparam row_t SIGN_CORRECTION = (row_t'(1) << 40) | (row_t'(1) << 39) | (row_t'(1) << 23);
 
-  row_t tree [3][LEVELS+1][17];
+  function automatic logic [2*PRODUCT_BITS-1:0] reduce_rows(logic signed [23:0] sum,
+                                                           logic [15:0] gain);
+    row_t rows [17];
+    row_t next [17];
+    row_t a;
+    row_t b;
+    row_t c;
+    int groups;
+
+    for (int row = 0; row < 16; row++) begin
+      rows[row] = row_t'({~(gain[row] & sum[23]), {23{gain[row]}} & sum[22:0]}) << row;
+    end
+    rows[16] = SIGN_CORRECTION;
+
+    for (int level = 0; level < LEVELS; level++) begin
+      groups = ROWS[level] / 3;
+      next = '{default: '0};
+      for (int group = 0; group < groups; group++) begin
+        a = rows[3*group];
+        b = rows[3*group+1];
+        c = rows[3*group+2];
+        next[2*group] = a ^ b ^ c;
+        next[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int rest = 0; rest < ROWS[level] % 3; rest++) begin
+        next[2*groups+rest] = rows[3*groups+rest];
+      end
+      rows = next;
+    end
+
+    return {rows[1], rows[0]};
+  endfunction
+
   row_t carry_save [3][2];
+  logic [2*PRODUCT_BITS-1:0] tree_out [3];
 
   always_comb begin
     for (int mode = 0; mode < 3; mode++) begin
-      for (int level = 0; level <= LEVELS; level++) begin
-        for (int row = 0; row < 17; row++) begin
-          tree[mode][level][row] = '0;
-        end
-      end
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        tree[mode][0][bit_index] = row_t'({~(gain_q[mode][bit_index] & sum_q[mode][23]),
-                                          {23{gain_q[mode][bit_index]}} & sum_q[mode][22:0]})
-                                   << bit_index;
-      end
-      tree[mode][0][16] = SIGN_CORRECTION;
-      for (int level = 0; level < LEVELS; level++) begin
-        for (int group = 0; group < ROWS[level] / 3; group++) begin
-          tree[mode][level+1][2*group] = tree[mode][level][3*group]
-                                         ^ tree[mode][level][3*group+1]
-                                         ^ tree[mode][level][3*group+2];
-          tree[mode][level+1][2*group+1] = ((tree[mode][level][3*group]
-                                             & tree[mode][level][3*group+1])
-                                            | (tree[mode][level][3*group]
-                                               & tree[mode][level][3*group+2])
-                                            | (tree[mode][level][3*group+1]
-                                               & tree[mode][level][3*group+2])) << 1;
-        end
-        for (int rest = 0; rest < ROWS[level] % 3; rest++) begin
-          tree[mode][level+1][2*(ROWS[level]/3)+rest] = tree[mode][level][3*(ROWS[level]/3)+rest];
-        end
-      end
+      tree_out[mode] = reduce_rows(sum_q[mode], gain_q[mode]);
     end
   end
 
@@ -215,8 +222,8 @@ module tfm_fusion #(
       end
     end else begin
       for (int mode = 0; mode < 3; mode++) begin
-        carry_save[mode][0] <= tree[mode][LEVELS][0];
-        carry_save[mode][1] <= tree[mode][LEVELS][1];
+        carry_save[mode][0] <= tree_out[mode][PRODUCT_BITS-1:0];
+        carry_save[mode][1] <= tree_out[mode][2*PRODUCT_BITS-1:PRODUCT_BITS];
       end
     end
   end

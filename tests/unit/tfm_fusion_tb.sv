@@ -122,51 +122,50 @@ module tfm_fusion_tb;
   logic [31:0] expected [$];
   int frames_expected = 0;
 
+  // One loop over the frame, so that Verilator keeps it rolled at every call
   task automatic expect_frame();
     int scaled [3];
-    bit flag [32];
     logic [31:0] beat;
     int winner;
+    int y;
+    bit flag;
+    bit any;
     int first;
     int last;
-    bit any;
-    for (int x = 0; x < 32; x++) begin
-      for (int y = 0; y < 32; y++) begin
-        for (int mode = 0; mode < 3; mode++) begin
-          scaled[mode] = scale(sums[mode][32*x+y], gain[mode]);
-        end
-        if (magnitude(scaled[0]) >= magnitude(scaled[1])
-            && magnitude(scaled[0]) >= magnitude(scaled[2])) begin
-          winner = 0;
-        end else if (magnitude(scaled[1]) >= magnitude(scaled[2])) begin
-          winner = 1;
-        end else begin
-          winner = 2;
-        end
-        flag[y] = magnitude(scaled[0]) > threshold && magnitude(scaled[2]) > threshold
-                  && ((scaled[0] < 0 && scaled[2] > 0) || (scaled[0] > 0 && scaled[2] < 0));
-        beat = {13'd0, flag[y], 2'(winner), 16'(scaled[winner])};
-        if (y == 31) begin
-          any = 1'b0;
-          first = 0;
-          last = 0;
-          for (int r = 31; r >= 0; r--) begin
-            if (flag[r]) begin
-              any = 1'b1;
-              first = r;
-            end
-          end
-          for (int r = 0; r < 32; r++) begin
-            if (flag[r]) begin
-              last = r;
-            end
-          end
-          beat[19] = any;
-          beat[24:20] = 5'(first);
-          beat[29:25] = 5'(last);
-        end
-        expected.push_back(beat);
+    for (int index = 0; index < 1024; index++) begin
+      y = index % 32;
+      if (y == 0) begin
+        any = 1'b0;
+        first = 0;
+        last = 0;
       end
+      for (int mode = 0; mode < 3; mode++) begin
+        scaled[mode] = scale(sums[mode][index], gain[mode]);
+      end
+      if (magnitude(scaled[0]) >= magnitude(scaled[1])
+          && magnitude(scaled[0]) >= magnitude(scaled[2])) begin
+        winner = 0;
+      end else if (magnitude(scaled[1]) >= magnitude(scaled[2])) begin
+        winner = 1;
+      end else begin
+        winner = 2;
+      end
+      flag = magnitude(scaled[0]) > threshold && magnitude(scaled[2]) > threshold
+             && ((scaled[0] < 0 && scaled[2] > 0) || (scaled[0] > 0 && scaled[2] < 0));
+      if (flag) begin
+        if (!any) begin
+          first = y;
+        end
+        any = 1'b1;
+        last = y;
+      end
+      beat = {13'd0, flag, 2'(winner), 16'(scaled[winner])};
+      if (y == 31) begin
+        beat[19] = any;
+        beat[24:20] = 5'(first);
+        beat[29:25] = 5'(last);
+      end
+      expected.push_back(beat);
     end
     frames_expected++;
   endtask
