@@ -315,6 +315,13 @@ module tfm_fusion_tb;
         // Same sign on both modes never flags
         sums[2][beat] = 24'sd501;
       end
+      if (x % 7 == 5 && flagged) begin
+        // A magnitude equal to the threshold does not exceed it
+        sums[0][beat] = 24'(threshold);
+      end
+      if (x % 11 == 10 && flagged) begin
+        sums[2][beat] = -24'(threshold);
+      end
     end
   endtask
 
