@@ -51,6 +51,8 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1
 export PRE_FLOORPLAN_TCL = $(TFM_ROOT)/flow/core_area.tcl
 export POST_FLOORPLAN_TCL = $(TFM_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(TFM_ROOT)/flow/tracks.tcl
+# flow/floorplan.tcl shares each tie among up to eight pins in place of the stock tie repair
+export SKIP_REPAIR_TIE_FANOUT = 1
 export FASTROUTE_TCL = $(TFM_ROOT)/flow/fastroute.tcl
 # ABC leaves a buffer on most nets; repair adds what timing needs
 export REMOVE_ABC_BUFFERS = 1

@@ -26,11 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # Cell area after placement
-# Scan swaps every flop for sg13g2_sdfrbpq_1. Port buffers and repair then add about a tenth,
-# the figure seen on the first placed run of this block.
+# Scan swaps every flop for sg13g2_sdfrbpq_1. Port buffers, shared ties and repair then add
+# about 8%, the figure measured on the placed base.
 set db [ord::get_db]
 set scan_delta [expr {[master_area [$db findMaster sg13g2_sdfrbpq_1] $dbu] - [master_area [$db findMaster sg13g2_dfrbpq_1] $dbu]}]
-set placement_growth 0.10
+set placement_growth 0.08
 set placed_cell_area [expr {($cell_area + $flop_count * $scan_delta) * (1.0 + $placement_growth)}]
 
 # Core at 53% with a 3:2 die

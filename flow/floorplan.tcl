@@ -92,6 +92,47 @@ foreach {wrapper x y orientation} $placements {
   puts [format "Floorplan: %-14s %8.2f %8.2f %s" $wrapper $x $y $orientation]
 }
 
+# Tie cells
+# Each tie drives at most eight neighbouring pins of one instance, where the flow's tie repair
+# would give every tied pin its own tie. That saves about 3,700 cells and leaves the macros'
+# pin edges to the hold buffers of the SRAM inputs. A tied port keeps a tie of its own.
+set tie_count 0
+foreach {master port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set tie_master [[ord::get_db] findMaster $master]
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $tie_master} {
+      continue
+    }
+    set net [[$tie findITerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $tie} {
+        dict lappend loads [[$iterm getInst] getName] [list [[$iterm getBBox] xMin] $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      dict lappend loads [$bterm getName] [list 0 $bterm]
+    }
+    foreach {owner pins} $loads {
+      set pins [lsort -integer -index 0 $pins]
+      for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        set new_tie [odb::dbInst_create $block $tie_master "tie_$tie_count"]
+        set new_net [odb::dbNet_create $block "tie_net_$tie_count"]
+        [$new_tie findITerm $port] connect $new_net
+        foreach pin [lrange $pins $first [expr {$first + 7}]] {
+          set term [lindex $pin 1]
+          $term disconnect
+          $term connect $new_net
+        }
+        incr tie_count
+      }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "Floorplan: $tie_count tie cells"
+
 # Keep-outs
 # 10 um on the pin edge leaves the router room to reach the pins, 5 um elsewhere
 set pin_halo 10.0

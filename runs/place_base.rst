@@ -1,27 +1,31 @@
 Floorplan and placement of the base at 8.696 ns
 ===============================================
 
-This run took the two-lane netlist of commit 13effd2 through floorplan, scan replacement,
-power grid, timing-driven global placement, chain stitching, repair, detailed placement and a
-setup repair with 0.4 ns of margin (``make place RUN=base``, 8 threads). Global placement took
-5 minutes, repair and detailed placement 3.5 minutes together. Timing comes from
-``make report-placed`` at the slow corner with placement parasitics, ideal clocks, 5% OCV
-derates and 0.25 ns setup uncertainty, on the scan netlist with its 11 clock gates and nine
-stitched chains. The same database is then timed again with clk at 8.333 ns.
+This run took the two-lane netlist of commit 13effd2 through floorplan with shared tie cells,
+scan replacement, power grid, timing-driven global placement, chain stitching, repair,
+detailed placement and a setup repair with 0.4 ns of margin (``make place RUN=base``,
+8 threads). Global placement took 6 minutes, repair and detailed placement 3.5 minutes
+together. Timing comes from ``make report-placed`` at the slow corner with placement
+parasitics, ideal clocks, 5% OCV derates and 0.25 ns setup uncertainty, on the scan netlist
+with its 11 clock gates and nine stitched chains. The same database is then timed again with
+clk at 8.333 ns. The table below also keeps the runs that led here.
 
 Floorplan
 ---------
 
 The core was sized from the netlist, as flow/core_area.tcl and flow/floorplan.tcl print it::
 
-   Core sizing: macros 2087343 um2, cells 503630 um2 with 5237 flops, 637611 um2 placed estimate
-   Core sizing: core 2786.40 x 1848.42 um (5.150 mm2, 52.9% utilization), die 2806.56 x 1871.10 um (1.5000:1)
-   Floorplan: strips 230.4 west and 299.0 east, 131.5 and 201.3 beside row T
-   Floorplan: ch0 155.0, centre 271.1 below and 270.6 above row T, ch1 153.9 um
+   Core sizing: macros 2087343 um2, cells 503630 um2 with 5237 flops, 626018 um2 placed estimate
+   Core sizing: core 2780.64 x 1844.64 um (5.129 mm2, 52.9% utilization), die 2800.80 x 1867.32 um (1.4999:1)
+   Floorplan: strips 228.0 west and 295.6 east, 129.1 and 197.9 beside row T
+   Floorplan: ch0 151.2, centre 271.1 below and 270.6 above row T, ch1 153.9 um
+   Floorplan: 1027 tie cells
 
-After placement the 40,923 cells take 648,044 um2, 1.6% over the estimate, and the floorplan
-check reads 53.1% utilization. ``make check-floorplan`` passes every item, including nine
-complete chains of 551 to 586 flops, none of which ends on a synchronizer's first stage.
+The placement growth in that estimate is 8%, measured on the previous run, where the 10% that
+we started from left the placed design at 52.7%. After placement the 37,683 cells take
+624,562 um2 and the floorplan check reads 52.9% utilization. ``make check-floorplan`` passes
+every item, including nine complete chains of 551 to 586 flops, none of which ends on a
+synchronizer's first stage.
 
 .. image:: place_base.png
 
@@ -34,14 +38,36 @@ Run                                             WNS 8.696   TNS 8.696   WNS 8.33
 ae22304+, chains open                           +0.552      0.000       +0.189      0.000
 13effd2, chains open                            +0.678      0.000       +0.315      0.000
 13effd2, chains stitched                        +0.254      0.000       -0.109      -1.711
-13effd2, stitched, setup repair (this run)      +0.426      0.000       +0.063      0.000
+13effd2, stitched, setup repair                 +0.426      0.000       +0.063      0.000
+13effd2, shared ties, 8% growth (this run)      +0.636      0.000       +0.273      0.000
 ==============================================  ==========  ==========  ==========  ==========
 
-Setup slack is in ns at the slow corner. Hold against ideal clocks is -0.654 ns in the last run,
-the trial global route leaves no overflow, and the last run has 40,923 standard cells at 53.1%
-utilization. Both periods meet the placed target of -0.43 ns.
+Setup slack is in ns at the slow corner. Hold against ideal clocks is -0.653 ns in this run,
+and the trial global route leaves no overflow. Both periods meet the placed target of -0.43 ns.
 
-The worst path at both periods is inside tfm_delay_interp::
+The worst path of this run, at both periods, runs from the FIFO read pointer in tfm_loader
+through the loader's sample logic into the slot counter of tfm_sequencer::
+
+   Startpoint: u_loader.u_fifo.read_bin[0]$_DFFE_PN0P_
+   Endpoint: u_sequencer.slot_count[7]$_DFFE_PN0P_
+        8    0.048    0.311    0.510    0.510 ^ u_loader.u_fifo.read_bin[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+        6    0.051    0.502    0.570    1.081 v _44481_/Y (sg13g2_nand2_1)
+   ...
+        6    0.038    0.199    0.217    6.452 v _44707_/Y (sg13g2_inv_1)
+        8    0.036    0.193    0.309    6.761 v place10463/X (sg13g2_buf_1)
+        5    0.020    0.115    0.241    7.003 v place10462/X (sg13g2_buf_1)
+        6    0.027    0.148    0.241    7.244 v place10461/X (sg13g2_buf_1)
+        1    0.005    0.166    0.194    7.438 ^ _52325_/Y (sg13g2_nor3_1)
+                                        7.438   data arrival time
+                                        0.636   slack (MET)       0.273 at 8.333 ns
+
+Unlike the others, this path is long in the RTL. After the flop come 26 cells, 21 of them
+logic worth 5.5 ns, because the read pointer feeds the loader's sample selection and the
+sequencer's slot counter in the same cycle. It meets both periods now, but the
+clock tree will take some of the 0.27 ns at 8.333 ns, so it goes to the owners of tfm_loader
+and tfm_sequencer as the first path to register if the tree eats the margin.
+
+The earlier runs were limited by a tag bit of the interpolator instead::
 
    Startpoint: u_interp.tag_word[7]$_DFFE_PN0P_
    Endpoint: u_interp.prefetch[258]$_DFFE_PN0P_
@@ -54,18 +80,17 @@ The worst path at both periods is inside tfm_delay_interp::
         8    0.030    0.198    0.314    2.745 ^ place16963/X (sg13g2_buf_1)
         7    0.028    0.189    0.290    3.035 ^ place16962/X (sg13g2_buf_1)
    ...
-        8    0.065    0.215    0.379    7.443 ^ place14630/X (sg13g2_buf_2)
         1    0.007    0.129    0.191    7.634 v _62623_/Y (sg13g2_a21oi_1)
-                                        7.634   data arrival time
                                         0.426   slack (MET)       0.063 at 8.333 ns
 
-The logic between the registers is about 4 ns, so the RTL is not the limit. Timing-driven
-global placement fixes the fanout of the tag bit with a chain of six single buffers, and the
-next eight paths start at the same bit. Stitching then hung a scan input on the bit, repair
-put one more buffer (fanout18938) ahead of the chain, and the 8.333 ns view fell to -0.109 ns.
-The setup repair after detailed placement (flow/place_repair.tcl) upsized that buffer and
-stopped once every path had 0.4 ns. The chain itself is still there and is the first thing to
-rebuild when the clock tree takes margin away. No RTL change is asked for.
+There the logic between the registers is about 4 ns, so the RTL was not the limit. Timing-driven
+global placement fixes the fanout of the tag bit with a chain of six single buffers, because
+each buffer takes eight loads including the next buffer. Stitching then hung a scan input on
+the bit, repair put one more buffer (fanout18938) ahead of the chain, and the 8.333 ns view fell
+to -0.109 ns. The setup repair after detailed placement (flow/place_repair.tcl) upsized that
+buffer and stopped once every path had 0.4 ns. Removing all placement buffers and repairing
+afresh made things worse in a side trial (-0.141 ns at 8.696 ns), so the chains stay. With
+shared ties the interpolator placed a little tighter, and its worst path now has 0.645 ns.
 
 Stitching also gave the scan ports paths in functional mode, and ``signoff run --early`` on
 the stitched database then failed two items::
@@ -81,27 +106,25 @@ scan ports, so that repair builds the scan_en tree and constrains the first flop
 
 The SRAM reads keep their margin, with the capture flop at the pins::
 
-   7.011    7.011 ^ u_sbuf_l0_ds.u_mem/B_DOUT[30] (RM_IHPSG13_2P_512x32_c2_bm_bist)
-            1.050   slack (MET)        0.687 at 8.333 ns
-   5.449    5.449 ^ u_table_2.u_mem/A_DOUT[62] (RM_IHPSG13_1P_256x64_c2_bm_bist)
-            1.870   slack (MET)        1.507 at 8.333 ns
+   u_sbuf_l0_hs.u_mem/B_DOUT[18] to u_lane_l0_hs   1.055 ns, 0.692 ns at 8.333 ns
+   u_table_2.u_mem/A_DOUT[63] to u_interp           2.025 ns, 1.662 ns at 8.333 ns
 
 The hold misses are the SRAM input hold times against ideal clocks, for example
 ``u_lane_l1_hs.acc_a_wdata[22]`` to ``u_acc_l1_hs.u_mem`` and ``u_regs.cfg_table_wdata[49]``
 to ``u_table_0.u_mem``, both at -0.288 ns at the fast corner in the unstitched run, and
--0.654 ns at the slow one in this run.
+-0.653 ns at the slow one in this run.
 They are for hold repair after the clock tree.
 
 Congestion
 ----------
 
-A trial global route of the placed database (flow/fastroute.tcl settings) needed 18 extra
+A trial global route of the placed database (flow/fastroute.tcl settings) needed 21 extra
 iterations and then left no overflow::
 
-   Metal2          276516         68145           24.64%             0 /  0 /  0
-   Metal3          488745        148099           30.30%             0 /  0 /  0
-   Metal4          680603         57190            8.40%             0 /  0 /  0
-   Metal5          875537        133700           15.27%             0 /  0 /  0
+   Metal2          279767         64740           23.14%             0 /  0 /  0
+   Metal3          487662        146758           30.09%             0 /  0 /  0
+   Metal4          691896         56153            8.12%             0 /  0 /  0
+   Metal5          874110        133992           15.33%             0 /  0 /  0
 
 The picture shows where the room is. The logic gathers in the two centre bands and in thin
 strips along the pin edges of rows A and D, and the column gaps and both channels are still
@@ -123,7 +146,6 @@ connected on the placed database.
 Not checked
 -----------
 
-Two SRAM input pins (``u_acc_l1_ds.u_mem/B_ADDR[4]`` by 0.09 ns, ``u_table_0.u_mem/A_DIN[1]``
-by less than 0.01 ns) are over their 0.595 ns slew limit. The chains were traced by the
-floorplan check but not shifted in simulation. Clock tree, hold repair, routing and the full
-sign-off run were not done.
+One SRAM address pin (``u_sbuf_l1_ds.u_mem/B_ADDR[0]``) is at its 0.595 ns slew limit. The
+chains were traced by the floorplan check but not shifted in simulation. Clock tree, hold
+repair, routing and the full sign-off run were not done.

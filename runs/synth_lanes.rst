@@ -19,7 +19,7 @@ Figure                                            2 lanes     2 lanes     1 lane
 Logic cells (flops and clock gates included)      32,017      32,285      25,448
 Flops                                             5,237       5,205       4,099
 Clock gates (sg13g2_slgcp_1)                      11          11          8
-Tied pins, one tie cell each after floorplan      4,240       4,241       3,473
+Tied pins                                         4,240       4,241       3,473
 ABC buffers, removed in the floorplan step        9,110       9,619       2,134
 Macros                                            15          15          12
 Cell area without buffers and ties (um2)          503,630     496,502     389,262
@@ -43,9 +43,9 @@ takes 1,024 cycles and a frame about 263,000, which misses the specification's l
 132,200 cycles per frame by a factor of two. At two lanes the logic is at the top of the
 planned 25,000 to 32,000 cells.
 
-The 4,240 tie cells are more than the 3,700 that the plan counted, because repair_tie_fanout
-gives every tied macro pin its own tie. Ties may be shared up to the fanout limit of 8, which
-would leave about 530, and that is left for the next stage.
+With the stock tie repair, every tied pin got its own tie, 4,240 in all against the 3,700
+that the plan counted. flow/floorplan.tcl now shares each tie among up to eight neighbouring
+pins of one instance, which leaves 1,027 tie cells at two lanes.
 
 Not checked
 -----------
