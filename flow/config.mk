@@ -40,7 +40,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 PIXEL_LANES ?= 2
 export VERILOG_TOP_PARAMS = PIXEL_LANES $(PIXEL_LANES)
-# The default ABC script gives slow logic in this kit; the area script maps for delay
+# ABC's area script maps for delay and gives faster logic in this kit than the default one
 export ABC_AREA = 1
 # Map for the 120 MHz ECO target, since the ECO may not restructure logic
 export ABC_CLOCK_PERIOD_IN_PS = 8333
@@ -54,7 +54,7 @@ export MAKE_TRACKS = $(TFM_ROOT)/flow/tracks.tcl
 # flow/floorplan.tcl shares each tie among up to eight pins in place of the stock tie repair
 export SKIP_REPAIR_TIE_FANOUT = 1
 export FASTROUTE_TCL = $(TFM_ROOT)/flow/fastroute.tcl
-# ABC leaves a buffer on most nets; repair adds what timing needs
+# ABC leaves a buffer on most nets, and repair later adds only what timing needs
 export REMOVE_ABC_BUFFERS = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

@@ -1,4 +1,4 @@
-# Macro rows, keep-outs and pins of trevally_tfm
+# Macro rows, ties, keep-outs and pins of trevally_tfm
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
