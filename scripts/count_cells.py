@@ -22,7 +22,7 @@ def main(path):
         if master in ("sg13g2_tiehi", "sg13g2_tielo"):
             tie_nets.update(net for pin, net in CONNECTION.findall(block) if pin.startswith("L_"))
 
-    # Each tied pin gets its own tie cell in the floorplan step
+    # Pins that the netlist ties to a constant
     tied_pins = 0
     for block in blocks:
         match = INSTANCE.search(block)
@@ -43,7 +43,7 @@ def main(path):
         ("  flops", flops),
         ("  clock gates", gates),
         ("tie cells in the netlist", ties),
-        ("tied pins, one tie cell each after floorplan", tied_pins),
+        ("tied pins", tied_pins),
         ("buffers", buffers),
         ("all standard cells", cells),
         ("macros", macros),
