@@ -49,3 +49,9 @@ report-placed: $(RESULTS)/3_place.odb
 image-placed: $(RESULTS)/3_place.odb
 	TFM_IMAGE_DB=$(RESULTS)/3_place.odb TFM_IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 2 scripts/layout_image.tcl
+
+# Continuous integration
+# Sign-off's function group, the flow through placement, early sign-off and the floorplan check
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
