@@ -796,8 +796,28 @@ module trevally_tfm_tb;
     check_irq(1'b0, "after FRAME_DONE cleared");
   endtask
 
+  // Pulse acq_rst_n alone and count the acq_clk edges from its release to acq_tready high
+  task automatic acq_reset_release(input bit test, output int edges);
+    @(negedge acq_clk);
+    test_mode = test;
+    #3.7;
+    acq_rst_n = 1'b0;
+    repeat (6) @(negedge acq_clk);
+    #6.1;
+    acq_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge acq_clk);
+      edges++;
+    end while (acq_tready !== 1'b1 && edges <= ACQ_READY_AFTER_RESET);
+    test_mode = 1'b0;
+    host_time = -1.0;
+  endtask
+
   task automatic run_regs();
     logic [31:0] rdata;
+    int func_edges;
+    int test_edges;
     logic [31:0] shadow [16];
     logic [191:0] word;
     logic [191:0] stored;
@@ -1024,6 +1044,20 @@ module trevally_tfm_tb;
     check_irq(1'b1, "ACQ_RESET with enable");
     reg_write(ADDR_CTRL, 32'd0);
     check_irq(1'b0, "ACQ_RESET without enable");
+    reg_write(ADDR_STATUS, 32'h0000_0008);
+    reg_check(ADDR_STATUS, 32'd0);
+
+    // With test_mode high the reset ports reach the flops directly, so after an acq_rst_n
+    // pulse acq_tready must open sooner than through the synchronizer. scan_en stays low to
+    // keep the flops of a stitched netlist out of shift.
+    acq_reset_release(1'b0, func_edges);
+    acq_reset_release(1'b1, test_edges);
+    $display("acq_tready opened %0d acq_clk edges after acq_rst_n rose, %0d with test_mode high",
+             func_edges, test_edges);
+    if (test_edges >= func_edges)
+      report_error($sformatf("acq_tready opened after %0d edges with test_mode high, %0d without",
+                             test_edges, func_edges));
+    reg_check(ADDR_STATUS, 32'h0000_0008);
     reg_write(ADDR_STATUS, 32'h0000_0008);
     reg_check(ADDR_STATUS, 32'd0);
 
