@@ -3,6 +3,16 @@ include = "signoff/trevally_tfm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+run = "base"
+stage = "6_final"
+
+# Flow results
+[files]
+synth = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/1_2_yosys.v"
+odb = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/$stage.odb"
+gds = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/6_final.gds"
+
 # Modes, main mode first
 [[mode]]
 name = "func"
@@ -25,3 +35,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and the chains are stitched after global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["out_tdata[30]", "out_tdata[31]"]
+reason = "bits 31:30 of an output beat are zero by the beat format"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and the port ignores the byte offset within a register"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loader.u_fifo.write_gray", "u_loader.u_fifo.read_gray", "u_loader.u_fifo.write_open", "u_loader.u_fifo.clear_ack",
+        "u_loader.u_fifo.write_bin[3]", "u_loader.u_fifo.read_bin[3]"]
+reason = "Gray-coded FIFO pointers and the acquisition reset handshake flags, each into a two-flop tfm_sync; synthesis merges each pointer's Gray bit 3 with its binary bit 3, which is the same value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loader.u_fifo.storage"]
+reason = "a FIFO word is read in the clk domain only after the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "acq_rst_n"]
+modes = ["func"]
+reason = "both reset ports reach only the two-flop reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "acq_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, where both reset ports are held inactive"
