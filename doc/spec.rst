@@ -10,9 +10,9 @@ interpolated RF sample at the pixel's two-leg delay. After the last pair the thr
 pixel are scaled by calibration gains, fused into one value, checked for a crack-tip signature
 and sent out on a 32-bit stream.
 
-The block is flat, in IHP SG13G2, with 15 SRAM macros and about 31,000 standard cells. The top
-module and the sign-off level are both ``trevally_tfm``. The base database is closed at 115 MHz
-and the released one at 120 MHz after a timing ECO. Everything seen at the ports and registers
+The block is flat, in IHP SG13G2, with 15 SRAM macros and about 38,000 standard cells after
+placement. The top module and the sign-off level are both ``trevally_tfm``. The base database is
+to close at 115 MHz and the released one at 120 MHz after a timing ECO. Everything seen at the ports and registers
 is specified in *Trevally-TFM interface*. This document explains how the block gets there.
 
 Frame computation
@@ -183,8 +183,9 @@ Fusion and column tracker
 
 After the frame's last accumulate write, fusion reads the 1,024 pixels in column-major order.
 Each beat reads the three banks of the lane that owns the column. The 24 x 16 gain multipliers
-take two stages (two 24 x 8 partial products per mode, then sum, shift and saturate), followed
-by the select, the candidate check and the column tracker. Reads are issued against credits for
+take two stages. The first reduces the 16 partial-product rows of each mode to two carry-save
+rows, and the second adds them, shifts and saturates. The select, the candidate check and the
+column tracker follow. Reads are issued against credits for
 an eight-entry beat FIFO, which keeps the datapath from stalling, and ``out_tready`` loads only
 a two-entry skid buffer at the port. The gains and threshold are copied into flops next to the
 multipliers, because the register block sits across the die.
@@ -317,8 +318,8 @@ Memories
 
 The 2P macro is 685.49 x 219.77 um and the 1P table 784.48 x 118.78 um. Both have all their
 signal pins on one long edge, on Metal2, and their supply pins (VDD!, VDDARRAY! and VSS!) as
-vertical Metal4 stripes over the full macro height. Metal1 to Metal4 are blocked over the
-macros.
+vertical Metal4 stripes. The periphery VDD! stubs are only 39 to 47 um tall. Metal1 to Metal4
+are blocked over the macros.
 
 The wrappers ``tfm_sram_2p_512x32`` and ``tfm_sram_1p_256x64`` instantiate the macro as
 ``u_mem``. In the 2P wrapper port A only writes and port B only reads. A_REN and B_WEN are
@@ -369,16 +370,17 @@ is not cleared asynchronously by ``acq_rst_n``. Instead the two sides agree thro
 #. While the read side sees the flag low it takes no beat, holds its read pointer at zero and
    raises ``clear_ack``. A fall of the synchronized flag is reported to the loader
    (``write_reset``), which aborts the frame being loaded and sets STATUS.ACQ_RESET.
-#. ``clear_ack`` is synchronized to ``acq_clk``. Once out of reset, the write side sees it,
-   clears its write pointer on ``acq_clk`` and sets ``write_open`` two edges later.
+#. ``clear_ack`` is synchronized to ``acq_clk``. Once out of reset, the write side counts the
+   edges at which it sees ``clear_ack``. It clears its write pointer at the second such edge and
+   sets ``write_open`` two edges after that. ``acq_tready`` follows one edge later.
 #. The read side sees the flag high and drops ``clear_ack``.
 
-Both pointers are zero before any beat is written. The write pointer has no reset on purpose.
-Clearing it with the reset would change several Gray bits at once, and because the pointer and
-the open flag cross in separate synchronizers, the read side could see part of that jump one
-edge before it sees the flag fall and take a stale beat. Cleared on ``acq_clk`` two edges before
-the flag opens, the zeroed pointer has settled in the ``clk`` domain before the open flag can be
-seen there. After a core reset the read side starts with the flag low. It sees no fall and does
+Both pointers are zero before any beat is written. The write pointer has no reset, and only
+this handshake clears it. Clearing it with the reset would change several Gray bits at once, and
+because the pointer and the open flag cross in separate synchronizers, the read side could see
+part of that jump one edge before it sees the flag fall and take a stale beat. Cleared on
+``acq_clk`` two edges before the flag opens, the zeroed pointer has settled in the ``clk`` domain
+before the open flag can be seen there. After a core reset the read side starts with the flag low. It sees no fall and does
 not set ACQ_RESET. The handshake also runs after a core reset, which resets the write side
 through ``u_reset_acq``. A core reset clears all registers and all frames in flight and keeps
 the SRAM contents, tables included. In scan_shift ``test_mode`` bypasses both synchronizers, so
@@ -406,9 +408,10 @@ Clocks and constraints
 
 The SDC clocks carry their port names in both modes. Setup uncertainty is 0.25 ns and hold
 uncertainty 0.05 ns in both modes, with 5% OCV on cells and nets. Setup is checked at the slow
-corner (1.08 V, 125 C) and hold at the slow and fast corners. In func mode ``test_mode`` and
-``scan_en`` are held at 0 by case analysis at sign-off (the flow leaves them free, so that
-placement and hold repair also see the shift paths), and in scan_shift both are held at 1.
+corner (1.08 V, 125 C) and hold at the slow and fast corners. At sign-off in func mode ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0 by case analysis, and in scan_shift ``test_mode`` and ``scan_en`` are
+held at 1. The flow leaves the three free in func mode and gives them a 20% input delay, so that
+repair builds the ``scan_en`` tree and the first flop of each chain has a timed scan input.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +429,9 @@ placement and hold repair also see the shift paths), and in scan_shift both are 
    * - ``out_*``
      - func
      - 40% of the ``clk`` period
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_out``
      - func
-     - 20% of ``clk`` for chains 0 to 7, of ``acq_clk`` for chain 8
+     - none, ``set_max_delay 8.0`` from the chain's last flop
    * - every port
      - scan_shift
      - 20% of 50 ns
@@ -438,10 +441,11 @@ delays are taken from the mean clock arrival, which puts the insertion delay ins
 budget.
 
 The specification gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is
-driven by the last flop of each chain and carries no functional data, but the path from that
-flop to the port still exists. We give it the same 20% output delay as in shift, of ``clk`` for
-chains 0 to 7 and of ``acq_clk`` for chain 8, so that no func-mode path is left unconstrained.
-``scan_in`` is static in func mode.
+still driven by the last flop of each chain, so that path exists, but only the tester reads the
+port and only while shifting. We therefore give it no output delay in func mode and bound it with
+``set_max_delay 8.0`` and ``-ignore_clock_latency`` instead, which leaves no func-mode path
+unconstrained without inventing a budget. ``scan_in`` needs no bound, because the tester holds it
+outside a shift and with ``scan_en`` low no flop reads it.
 
 ``rst_n`` and ``acq_rst_n`` are asserted without a clock and released through the reset
 synchronizers. They get a bound of ``set_max_delay 8.0`` with ``-ignore_clock_latency`` in place
@@ -467,29 +471,40 @@ and B_CLK. Insertion delay must be at most 3.0 ns at each flop and SRAM clock pi
 within 0.6 ns, so that the tree balances with the host interface on the same chip tree.
 
 Over the macros Metal1 to Metal4 are blocked and TopMetal1 carries the grid. Vertical wires of
-any kind therefore run only in the column gaps and the strips. Metal5 can cross the macros
-horizontally. The root sits in the ds/hs gap beside row T. Horizontal spines run in the bands
-and channels on Metal5, and vertical drops use the two column gaps and the strips. The taps are
-balanced by delay rather than by shape, and the tool builds the tree below the taps with at most
-8 sinks per buffer. Each SRAM clock pin is balanced with the flops that capture its read data.
-The ``acq_clk`` tree serves only the FIFO write side in the west strip.
+any kind therefore run only in the column gaps and the strips, while Metal5 can cross the macros
+horizontally. An H-tree from the core centre would start on table 1 and drop onto macro columns,
+so the plan puts the root in the ds/hs gap beside row T, runs horizontal spines in the bands and
+channels, drops them in the column gaps and strips, and balances the taps by delay. Below the
+taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock pin is
+balanced with the flops that capture its read data. The ``acq_clk`` tree serves only the 551
+``acq_clk`` flops, which are the FIFO write side and its synchronizers.
+
+The committed flow ends at placement, so the tree has not been built yet. Every figure in this
+document that involves clock timing uses ideal clocks.
 
 Clock gating and scan
 ---------------------
 
 Clock gates sit behind ``tfm_clock_gate``, which instantiates sg13g2_slgcp_1 with ``scan_en`` as
-its test enable. There is one each on the loader's clk-side datapath, the interpolator, each
-lane, fusion's datapath, the column tracker and the table staging register in ``tfm_regs``. Each
+its test enable. There are 11 of them, one each on the loader's clk-side datapath, the
+interpolator, the six lanes, fusion's datapath, the column tracker and the table staging register
+in ``tfm_regs``. Synthesis keeps all 11. Each
 unit computes its enable from its activity, and the flops that decide an enable stay on the free
 clock. Fusion's gate saves the most, because fusion runs for only about 1,024 of 132,000 cycles.
 
 Every flop is a scan flop, sg13g2_sdfrbpq_1. Flops without a functional reset have RESET_B tied
 high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``, and no
-chain crosses a clock. Chains 0 to 7 are balanced within 10% of each other. Chain 8 holds all
-``acq_clk`` flops, which is about 560 (the FIFO storage is 528 of them), and must be no longer
-than the others. No chain ends on the first stage of a synchronizer, because the last flop
-drives the ``scan_out`` port and its load would slow the resolution of a metastable stage. In
-the RTL ``scan_out`` is tied to 0 until the flow stitches the chains.
+chain crosses a clock. The chains are stitched after global placement. The ``clk`` flops are
+sorted by x into eight strips of equal count, and each chain runs up the west half of its strip
+and back down the east half, so both its ends lie near the south edge and the scan ports. Chain 8
+holds all 551 ``acq_clk`` flops (528 of them are the FIFO storage). On the placed base the
+chains have 585 or 586 flops and chain 8 has 551.
+
+The chains are balanced when the shortest of all nine has at least 90% of the flops of the
+longest (551 against 586 on the base). No chain ends on the first stage of a synchronizer,
+because the last flop drives the ``scan_out`` port and its load would slow the resolution of a
+metastable stage. The stitcher moves such a flop to the start of its chain. In the RTL
+``scan_out`` is tied to 0 until the flow stitches the chains.
 
 Floorplan
 ---------
@@ -497,9 +512,22 @@ Floorplan
 Size
 ~~~~
 
-The macro area is 12 x 685.49 x 219.77 + 3 x 784.48 x 118.78 um2, which is 2.087 mm2. With about
-0.75 mm2 of cells after placement and 53% utilization, macros included, the core needs about
-5.35 mm2. A 3:2 outline then gives about 2,834 x 1,889 um, which we round to 2,830 x 1,890 um.
+The macro area is 12 x 685.49 x 219.77 + 3 x 784.48 x 118.78 um2, which is 2.087 mm2. The plan
+assumed about 0.75 mm2 of cells after placement, which at 53% utilization, macros included, and
+a 3:2 outline gives a core of about 2,834 x 1,889 um.
+
+The flow sizes the core from the synthesized netlist instead (``flow/core_area.tcl``). It takes
+the cell area without ABC's buffers, which are removed later, swaps every flop for its scan
+twin and adds 8% for port buffers, shared ties and repair. That growth was measured on an
+earlier placement. The die margin is 10.08 um across and 11.34 um upward, a whole number of
+tracks and of rows, and the core is solved so that the die, not the core, is 3:2. On the base
+netlist the flow prints::
+
+   Core sizing: macros 2087343 um2, cells 503630 um2 with 5237 flops, 626018 um2 placed estimate
+   Core sizing: core 2780.64 x 1844.64 um (5.129 mm2, 52.9% utilization), die 2800.80 x 1867.32 um (1.4999:1)
+
+After placement the base has 37,683 cells and 52.9% utilization. The built outline is the one
+above, and the rest of this section uses its figures.
 
 Rows
 ~~~~
@@ -521,7 +549,7 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - accumulators of lane 1, ds, hs, mc
      - face south (R0)
    * - ch1
-     - lane-1 accumulate logic, about 160 um
+     - lane-1 accumulate logic, about 150 um
      -
    * - row B
      - sample buffers of lane 1
@@ -539,7 +567,7 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - sample buffers of lane 0
      - face north (MX)
    * - ch0
-     - lane-0 accumulate logic, about 160 um
+     - lane-0 accumulate logic, about 150 um
      -
    * - row D
      - accumulators of lane 0
@@ -548,31 +576,35 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in the ds/hs gap
    * - west strip
-     - loader, about 250 um
+     - loader, about 230 um
      - ``acq_*``, ``acq_clk``, ``acq_rst_n``
    * - east strip
-     - fusion, about 325 um
+     - fusion, about 300 um
      - ``out_*``
 
-Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the 1,889 um
-height, and of the 891 um left each channel gets 18% (about 160 um) and each centre band 32%
-(about 285 um). The centre bands get more because they hold the sample fetch of both lanes, the
+No unit is fenced to its band. The table shows where the data flow draws each unit, and the
+placer decides the rest.
+
+Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the 1,845 um
+height, and of the 847 um left each channel gets 18% and each centre band 32%, snapped to rows.
+On the base this gives 151.2 um for ch0, 153.9 um for ch1, and 271.1 um and 270.6 um for the
+centre bands below and above row T. The centre bands get more because they hold the sample fetch of both lanes, the
 interpolator, the register decode and the sequencer, and because the lower one has pin edges on
 both sides.
 
-Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. That
-leaves about 250 um for the west strip and 325 um for the east strip. The tables are 2,353 um
-long together, and row T cannot keep both gaps and the full strips. It would need 2,553 um and
-only 2,256 um lie between the strips. Table 0 therefore ends at the ds/hs gap (x from about 151
-to 935 um) and tables 1 and 2 abut east of it (about 1,035 to 2,604 um). This leaves about 150
-um of the west strip and 230 um of the east strip beside row T, and row T can be crossed in the
-west strip, the ds/hs gap and the east strip.
+Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. The
+remaining 524 um of the 2,781 um width is split 250:325 between the strips, because fusion in the
+east needs more room than the loader in the west. That gives 228.0 um west and 295.6 um east.
+The tables are 2,353 um long together, and row T cannot keep both gaps and the full strips. It
+would need 2,553 um and only 2,256 um lie between the strips. Table 0 therefore ends at the
+ds/hs gap and tables 1 and 2 abut east of it. This leaves 129.1 um of the west strip and
+197.9 um of the east strip beside row T, and row T can be crossed in the west strip, the ds/hs
+gap and the east strip.
 
 Every macro has a 10 um keep-out on its pin edge, which leaves the router room to reach the
 pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry all vertical wires
 between the bands. Placement there is held to 30% density, which leaves room mainly for
-repeaters. The die adds a margin of 10.08 um around the core, a whole number of tracks in both
-directions.
+repeaters.
 
 The north pins (register port, ``clk`` and ``rst_n``) and the south pins (test ports) are on
 Metal4 in the ds/hs gap, with ``clk`` in the middle of the gap. The acquisition pins on the west
@@ -581,7 +613,7 @@ edge and the output pins on the east edge are on Metal3, centred on row T.
 Data flow across the rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loader in the west strip reaches both sample-buffer write ports along the centre bands.
+From the west pins the loader reaches both sample-buffer write ports along the centre bands.
 Interpolated samples, about 26 signals per lane and mode, cross the sample-buffer rows through
 the column gaps into ch0 and ch1, and the sums run east along the channels to fusion. Lane 1's
 pixel tokens (about 50 signals) and the table traffic cross row T in the ds/hs gap.
@@ -589,24 +621,31 @@ pixel tokens (about 50 signals) and the table traffic cross row T in the ds/hs g
 That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table staging
 register and the read-slice select have to sit south of row T, near the table pins, so that only
 one 32-bit slice crosses in each direction. Carrying the full 192-bit word both ways would need
-about 440 tracks with the tokens, more than the gap has.
+about 440 tracks with the tokens, more than the gap has. The flow does not fence the two, and
+where the placer put them has not been checked. The trial global route of the placed base left
+no overflow.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails along the cell rows, horizontal Metal5 straps over the cells and
-across the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps over the whole core. The
-TopMetal1 straps are 2.2 um wide at a 75.6 um pitch and are also the block's VDD and VSS pins.
-The Metal5 straps are 2.2 um wide, at a 45.36 um pitch over the cells and 36 um over the macros.
-The tighter pitch makes sure a strap crosses each supply pin of a macro, including the periphery
-VDD! stubs, which are only 39 to 47 um tall. The rails connect to TopMetal1 through via stacks
-where the straps cross them, and the SRAM pins connect to Metal5 where the straps cross the
-macros. VDD! and VDDARRAY! both go to VDD. Signals stay on Metal1 to Metal5 and nothing of the
+The grid has Metal1 rails along the cell rows and vertical TopMetal1 straps over the whole core.
+The TopMetal1 straps are 2.2 um wide at a 75.6 um pitch and are also the block's VDD and VSS
+pins. The rails connect straight up to TopMetal1 through via stacks where the straps cross them.
+Over each SRAM, horizontal Metal5 straps 2.2 um wide at a 36 um pitch cross the macro's Metal4
+supply pins and connect them to TopMetal1. The pitch makes sure a strap crosses every supply pin,
+including the periphery VDD! stubs. VDD! and VDDARRAY! both go to VDD.
+
+This differs from the plan, which also had horizontal Metal5 straps over the cells. With those
+straps pdngen reported the Metal1 rails between them as 208 unconnected channels and stopped with
+PDN-0179 (unable to repair all channels), so we dropped them. The placed base has every VDD and
+VSS shape connected. The cost is a longer path from a rail to the pins, which the IR-drop
+analysis still has to confirm. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.
 
 Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150
 to 200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA. The
 grid's effective resistance from the pins to the worst point must stay below about 0.14 ohm.
+The static IR drop has not been analysed yet.
 
 Budgets
 -------
@@ -620,18 +659,21 @@ Budgets
    * - 2P read to flop
      - Clock-to-output is 6.56 to 6.62 ns at the slow corner, about 6.9 ns with OCV. At 8.333 ns
        less 0.25 ns uncertainty and about 0.35 ns for a scan flop's setup, about 0.8 ns is left,
-       so the capturing flop sits at the pins with no logic before it.
+       so the capturing flop sits at the pins with no logic before it. The worst such path of
+       the placed base has 0.69 ns at 8.333 ns with ideal clocks.
    * - Table read to flop
-     - 5.15 ns, 5.41 ns with OCV, leaves about 2.3 ns at 8.333 ns.
+     - 5.15 ns, 5.41 ns with OCV, leaves about 2.3 ns at 8.333 ns. The placed base has 1.66 ns.
    * - SRAM input hold
      - About 0.35 to 0.46 ns at the fast corner and 0.85 to 1.1 ns at the slow corner on address
        and data. Each 2P macro has 54 driven inputs and each table 75, about 870 pins with one or
        two delay cells each. The kit's fast SRAM models are characterized at -55 C, against -40 C
        for the standard cells, and we use them as they are.
    * - Cells
-     - About 25,000 to 32,000 logic cells at two lanes, set by trial synthesis. On top come the
-       tie cells on tied macro pins (3,690 pins, shared up to the fanout limit) and on tied
-       flop resets, and 900 to 1,700 hold cells.
+     - The plan allowed 25,000 to 32,000 logic cells at two lanes. Synthesis gives 32,017,
+       flops (5,237) and the 11 clock gates included. The 4,240 tied pins of the macros and
+       flop resets share 1,027 tie cells, up to eight pins of one instance on each. After
+       placement the base has 37,683 cells. The 900 to 1,700 hold cells come with hold repair
+       after the clock tree.
    * - Frame
      - 131,072 accumulate and 1,024 drain cycles leave 104 cycles of fill under 132,200.
    * - Static IR drop
