@@ -3,11 +3,13 @@ Trevally-TFM integration notes
 
 Trevally-TFM is delivered as one flat hard block, ``trevally_tfm``, placed between the
 acquisition front end and the host interface. It contains its 15 SRAM macros, a power grid up to
-TopMetal1 and the clock trees. The core is about 2,834 x 1,889 um with a 10.08 um margin on each
-side, which makes the die about 2,854 x 1,909 um. The exact outline is the one in the LEF
-abstract. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
+TopMetal1 and the clock trees. The core is 2,780.64 x 1,844.64 um, with a margin of 10.08 um
+on the west and east sides and 11.34 um on the north and south, so the die is 2,800.80 x
+1,867.32 um (3:2 within 0.01%). The flow sizes the core from the synthesized netlist, so the
+outline can move until it is frozen with the base. The LEF abstract will give the exact
+outline. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
 
-Two databases are released. The base closes at 115 MHz, and the 120 MHz database is derived from
+Two databases are to be released. The base closes at 115 MHz, and the 120 MHz database is derived from
 it by timing ECO rounds that keep its pins, outline and power grid. The chip floorplan therefore
 does not change between them.
 
@@ -33,8 +35,8 @@ Views
    * - SDC
      - one file per mode, func and scan_shift
 
-The views are built by make from a clean checkout and the installed tools, and they are never
-committed. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
+The views will be built by make from a clean checkout and the installed tools, and they are
+never committed. The committed flow ends at placement, so none of them exists yet. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
 the SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C,
 and the fast corner uses them as they are.
 
@@ -63,7 +65,8 @@ Pins and layers
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks those layers over it. The
 supply pins are the vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch across the whole
-block, with a VDD and a VSS strap in each pitch. The block puts nothing on TopMetal2. The chip's
+block, with a VDD and a VSS strap in each pitch. Inside the block the Metal1 rails go straight up
+to these straps, and Metal5 is used for supply only over the SRAMs. The block puts nothing on TopMetal2. The chip's
 TopMetal2 grid runs over the block and connects down to the TopMetal1 straps.
 
 Clocks
@@ -73,13 +76,15 @@ Clocks
 is asynchronous to ``clk``, and all crossings between them are inside the block. In scan shift
 both run at 20 MHz.
 
-The ``clk`` tree is built so that the insertion delay from the ``clk`` pin is at most 3.0 ns at
-every flop and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits
-on the same chip tree, balance to the block. The Liberty model includes the insertion delay in
-its port timing.
+The ``clk`` tree must keep the insertion delay from the ``clk`` pin at most 3.0 ns at every flop
+and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits on the same
+chip tree, balance to the block. The Liberty model will include the insertion delay in its port
+timing. The tree has not been built yet.
 
 The block's port timing assumes an input and output delay outside it of 9.0 ns on the
 acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output stream.
+The scan ports have a budget of 20% of the 50 ns shift period in scan shift only. In functional
+operation ``scan_in`` is assumed static and ``scan_out`` is only bounded inside the block.
 Inputs are assumed to be driven like sg13g2_buf_2, and outputs to see 20 fF. The chip must meet
 its side of these budgets.
 
@@ -97,10 +102,11 @@ Scan
 
 ``test_mode`` and ``scan_en`` are both held high during scan shift and both low in functional
 operation. There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on
-``clk`` and chain 8 on ``acq_clk``, so the tester must clock both pins. While ``test_mode`` is
+``clk`` and chain 8 on ``acq_clk``, so the tester must clock both pins. On the placed base the
+longest chain has 586 flops, which sets the shift length. While ``test_mode`` is
 high the reset ports reach the flops directly, and ``rst_n`` and ``acq_rst_n`` must be held high
-during the shift. The clock gates open while ``scan_en`` is high. The chain order and lengths
-are in the delivered netlist.
+during the shift. The clock gates open while ``scan_en`` is high. The chain order is in the delivered
+netlist.
 
 Power
 -----
