@@ -7,7 +7,11 @@ failing case, its severity, the fix now in the design and the test or run that c
 R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
 we found while writing the specification.
 
-Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit/``.
+Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
+``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
+``backpressure``, ``backpressure_held`` and ``extremes``. Unit tests are in ``tests/unit/``.
+Runs are cited by the title of their record in ``runs/``. "Open" means that nothing covers the
+row yet.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +64,8 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - high
      - Table 0 ends at the ds/hs gap and tables 1 and 2 abut east of it, which leaves about
        150 um and 230 um of the strips beside row T.
-     - ``scripts/check_floorplan.tcl``
+     - ``scripts/check_floorplan.tcl`` (``make check-floorplan``) on the placed base, and its
+       failing demonstration in *Floorplan check on a flipped macro*
    * - R6
      - An H-tree rooted at the core centre starts on table 1, and its second-level drops at
        x of about 708 and 2,125 um fall over macro columns, where Metal2 and Metal4 are blocked
@@ -68,14 +73,15 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - medium
      - Root in the ds/hs gap beside row T, horizontal spines on Metal5 in the bands and
        channels, vertical drops only in the gaps and strips, taps balanced by delay.
-     - Clock-tree run with the insertion and skew script. Open, not yet run.
+     - Open. The tree has not been built, and no clock-tree run is recorded.
    * - R7
      - About 3,700 tie cells on tied macro pins and 900 to 1,700 hold cells come on top of the
        25,000 to 32,000 logic cells, and the estimate left them out.
      - medium
      - The budget counts ties and hold cells apart, and ties may be shared up to the fanout
        limit.
-     - First synthesis run record in ``runs/``
+     - *Synthesis at one and two pixel lanes* (ties and buffers counted apart). Hold cells
+       are open until hold repair.
    * - R8
      - Both lanes walked their cell columns top to bottom. The first cell of each column needs
        24 table reads in 16 cycles, which stalls about 8 cycles four times a pair, so a frame
@@ -102,8 +108,8 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - high
      - Every flop that drives an SRAM pin is reset by ``rst_core_n``, which asserts on a clock
        edge, so its reset is an ordinary timed path.
-     - ``test=core_reset`` (tables read back after the reset), reset recovery and removal in
-       sign-off timing
+     - ``test=core_reset`` (tables read back after the reset). Reset recovery and removal in
+       sign-off timing are open.
    * - RV2-3
      - The host writes slices 0 to 4, then ``rst_n`` pulses while its slice-5 write is on the
        pins. The reset clears the staged slices, the request is served after the release and
@@ -141,8 +147,8 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - The write pointer has no reset. The write side clears it on ``acq_clk`` once it sees
        ``clear_ack`` and opens two edges later, and the read side takes no beat while it sees
        the write side closed.
-     - Review of ``tfm_async_fifo``. RTL simulation cannot show the race, because its
-       synchronizers never resolve late.
+     - ``tfm_loader_tb.sv`` checks that ``acq_tready`` stays low until the clk side has
+       acknowledged. The race itself is open, because RTL synchronizers never resolve late.
    * - D2
      - The plan sets ACQ_RESET whenever the clk side sees the write side closed while the core
        is out of reset. After ``rst_n`` alone the write side was reset too, and the clk side sees
@@ -154,12 +160,14 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - ``test=core_reset``, which must check STATUS after the reset without masking ACQ_RESET
    * - D3
      - The plan balances all nine chains within 10%, but chain 8 can hold only the
-       ``acq_clk`` flops, about 560. With 8,000 clk flops chains 0 to 7 carry 1,000 each and
-       chain 8 is 44% shorter.
+       ``acq_clk`` flops. Had the clk side reached 8,000 flops, chains 0 to 7 would carry 1,000
+       each and chain 8 (about 560) would be 44% shorter.
      - low
-     - Chains 0 to 7 are balanced within 10% of each other, and chain 8 is no longer than them.
-       The longest chain sets the shift time.
-     - The CI scan check
+     - None needed as built. The base has 4,686 clk flops, so chains 0 to 7 carry 585 or 586
+       and chain 8 carries 551. The check requires the shortest of all nine chains to have at
+       least 90% of the longest.
+     - ``scripts/check_floorplan.tcl``, and *Scan shift simulation*
+       (``scripts/scan_shift_sim.sh``), which shifts every chain
    * - D4
      - The sink holds ``out_tready`` low for a whole frame. The last two beats of frame N wait
        in the skid buffer when frame N + 1's last accumulate write is performed, so its first
@@ -167,7 +175,7 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - low
      - The bound applies once the previous frame's last beat has been taken. The assertion in
        ``tfm_fusion`` passes while an older beat waits at the port and cannot misfire.
-     - ``tfm_fusion_tb.sv``, ``test=backpressure``
+     - ``tfm_fusion_tb.sv``, ``test=backpressure``, ``test=backpressure_held``
    * - D5
      - If the placer keeps the table staging register and the read-slice select with the
        register decode above row T, 192 write bits, 192 read bits and about 50 token bits cross
@@ -175,4 +183,36 @@ Bench runs are named by their ``test=`` argument. Unit tests are in ``tests/unit
      - low
      - The staging register and the read-slice select are placed south of row T, so that one
        32-bit slice crosses each way.
-     - Global routing of the first full run. Open.
+     - Open. The trial global route of the placed base has no overflow, but where the placer
+       put the staging register has not been checked.
+
+Other checks
+------------
+
+Two scripts of our own check the netlists beyond the rows above. *Four-state start-up
+simulation* (``scripts/fourstate_sim.sh``) shows that no control output is unknown after reset,
+on the synthesized and on the placed netlist. *Scan shift simulation*
+(``scripts/scan_shift_sim.sh``) shifts a pattern through all nine chains. Both were run before
+the clock tree, and neither has a routed netlist yet.
+
+Test weaknesses
+---------------
+
+The last mutant run left three survivors that no test at the ports can show, because the changed
+logic never alters a value that is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why it survives
+   * - ``u_interp`` ``tag_word[10]`` stuck at 0 in the leg-0 compare
+     - The extra load of ``kept_tx`` and ``kept_rx`` on a leg-2 read is always overwritten by the
+       next leg-0 read of the same node before anything uses it.
+   * - ``u_interp.tag_valid`` without reset
+     - A stale bit after reset only writes zeros into node registers that already hold zeros and
+       reloads a table word that every reader overwrites.
+   * - ``slot_start`` inverted in ``u_interp.pending_half``
+     - ``slot_half`` changes only on the ``slot_start`` edge, and ``pending_half`` is sampled
+       seven cycles later, so both versions load the same value.
