@@ -139,7 +139,8 @@ in the module header in the order of this table.
      - scan chain outputs
 
 Scan chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``. In functional operation
-``scan_out`` carries no data.
+``scan_in`` must be held static (the functional constraints assume 0), and ``scan_out`` follows
+the last flop of each chain and carries nothing of use.
 
 Register port
 -------------
