@@ -477,7 +477,7 @@ so the plan puts the root in the ds/hs gap beside row T, runs horizontal spines 
 channels, drops them in the column gaps and strips, and balances the taps by delay. Below the
 taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock pin is
 balanced with the flops that capture its read data. The ``acq_clk`` tree serves only the 551
-``acq_clk`` flops, which are the FIFO write side and its synchronizers.
+flops of the FIFO write side and its synchronizers.
 
 The committed flow ends at placement, so the tree has not been built yet. Every figure in this
 document that involves clock timing uses ideal clocks.
@@ -488,9 +488,8 @@ Clock gating and scan
 Clock gates sit behind ``tfm_clock_gate``, which instantiates sg13g2_slgcp_1 with ``scan_en`` as
 its test enable. There are 11 of them, one each on the loader's clk-side datapath, the
 interpolator, the six lanes, fusion's datapath, the column tracker and the table staging register
-in ``tfm_regs``. Synthesis keeps all 11. Each
-unit computes its enable from its activity, and the flops that decide an enable stay on the free
-clock. Fusion's gate saves the most, because fusion runs for only about 1,024 of 132,000 cycles.
+in ``tfm_regs``. Synthesis keeps all 11. Each unit computes its enable from its activity, and
+the flops that decide an enable stay on the free clock. Fusion's gate saves the most, because fusion runs for only about 1,024 of 132,000 cycles.
 
 Every flop is a scan flop, sg13g2_sdfrbpq_1. Flops without a functional reset have RESET_B tied
 high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq_clk``, and no
