@@ -476,8 +476,8 @@ horizontally. An H-tree from the core centre would start on table 1 and drop ont
 so the plan puts the root in the ds/hs gap beside row T, runs horizontal spines in the bands and
 channels, drops them in the column gaps and strips, and balances the taps by delay. Below the
 taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock pin is
-balanced with the flops that capture its read data. The ``acq_clk`` tree serves only the 551
-flops of the FIFO write side and its synchronizers.
+balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 551 flops,
+which are the FIFO write side with its synchronizers and ``u_reset_acq``.
 
 The committed flow ends at placement, so the tree has not been built yet. Every figure in this
 document that involves clock timing uses ideal clocks.
