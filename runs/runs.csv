@@ -13,3 +13,4 @@ place_base_repaired,place,2,8.696,0.426,0.000,-0.654,0,,5.150,53.1,40923,place_b
 place_base_repaired_eco_view,place,2,8.333,0.063,0.000,-0.654,0,,5.150,53.1,40923,place_base.rst
 place_base_shared_ties,place,2,8.696,0.636,0.000,-0.653,0,,5.129,52.9,37683,place_base.rst
 place_base_shared_ties_eco_view,place,2,8.333,0.273,0.000,-0.653,0,,5.129,52.9,37683,place_base.rst
+signoff_placed,check,2,8.696,,,,,,5.129,52.9,,signoff_placed.rst
