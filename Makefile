@@ -15,8 +15,10 @@ SYNTH_INPUTS = $(or $(VERILOG_FILES),$(wildcard design.json rtl/*.sv)) constrain
 FLOORPLAN_INPUTS = flow/config.mk flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/config.mk flow/cts_repair.tcl flow/clock_balance.tcl
+ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/grt_antenna.tcl
 
-.PHONY: synth floorplan place cells check-floorplan report-placed image-placed
+.PHONY: synth floorplan place cts grt route final cells check-floorplan report-placed image-placed
 
 # Flow stages
 # Each stage starts afresh when its own scripts change, and ORFS redoes the stages after it
@@ -36,6 +38,26 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 	$(ORFS) clean_place
 	$(ORFS) place
 
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS) clean_route
+	$(ORFS) grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
 # Checks and reports
 cells: $(RESULTS)/1_synth.odb
 	$(or $(PYTHON_EXE),python3) scripts/count_cells.py $(RESULTS)/1_2_yosys.v
@@ -45,6 +67,15 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 report-placed: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+# Insertion delay and skew, one corner a session
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+.PHONY: report-clock
+report-clock: $(CLOCK_DB)
+	status=0; for corner in slow typ fast; do \
+	  TFM_CLOCK_DB=$(CLOCK_DB) TFM_CORNER=$$corner TFM_CLOCK_OUT=$(REPORTS)/clock_$$corner.csv \
+	    openroad -no_init -exit -threads 2 scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 image-placed: $(RESULTS)/3_place.odb
 	TFM_IMAGE_DB=$(RESULTS)/3_place.odb TFM_IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \

@@ -69,3 +69,41 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Caps local density, which keeps room beside every path for the 120 MHz ECO's buffers and sizes
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock buffers too, so clusters hold at most 8 sinks
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+# A buffer every 400 um keeps the trunk to four or five levels across the 2.8 mm core. At
+# 150 um the paths were 12 buffers deep and the flops sat at 3.0 to 3.5 ns.
+export CTS_BUF_DISTANCE = 400
+# flow/cts_repair.tcl balances the tree and repairs timing once the SDC has been read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TFM_ROOT)/flow/cts_repair.tcl
+
+# Global route
+# Nets that cross a macro row detour to a column gap or a strip, because Metal1 to Metal4 are
+# blocked over the macros and Metal5 runs across. Placement sees them straight, so slew and
+# timing are repaired again on the global routes.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SETUP_SLACK_MARGIN = 0.3
+# Hold is repaired after the tree only. At global route, repair_timing stopped in its hold pass
+# with DRT-9419 on a new hold buffer, so a negative margin leaves hold alone there.
+export HOLD_SLACK_MARGIN = -10
+# Antennas are repaired in flow/grt_antenna.tcl with a ratio margin in place of the stock loop
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(TFM_ROOT)/flow/grt_antenna.tcl
+
+# Detailed route and fill
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+# The global routes were repaired with a 30% ratio margin, and each later round would cost
+# another detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Decap cells after routing break the kit's Metal1 rules, so fill uses the plain fillers only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final report
+# Static IR drop is judged at sign-off against the real supply points, so the flow skips its own
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
