@@ -14,3 +14,9 @@ place_base_repaired_eco_view,place,2,8.333,0.063,0.000,-0.654,0,,5.150,53.1,4092
 place_base_shared_ties,place,2,8.696,0.636,0.000,-0.653,0,,5.129,52.9,37683,place_base.rst
 place_base_shared_ties_eco_view,place,2,8.333,0.273,0.000,-0.653,0,,5.129,52.9,37683,place_base.rst
 signoff_placed,check,2,8.696,,,,,,5.129,52.9,,signoff_placed.rst
+cts_tool_tree,cts,2,8.696,0.304,0.000,0.100,,,5.129,54,,route_base.rst
+cts_balanced,cts,2,8.696,0.279,0.000,0.091,,,5.129,54,,route_base.rst
+grt_no_repair,grt,2,8.696,-3.436,-70.210,-1.034,0,,5.129,55,,route_base.rst
+grt_repaired,grt,2,8.696,0.176,0.000,-1.034,0,,5.129,55,,route_base.rst
+route_base,final,2,8.696,-1.779,-9.169,-1.197,,0,5.129,55,41110,route_base.rst
+route_base_eco_view,final,2,8.333,-2.142,-27.985,-1.197,,0,5.129,55,41110,route_base.rst

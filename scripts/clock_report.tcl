@@ -44,6 +44,11 @@ set clock_net [[ord::get_db_block] findNet clk]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # STA sees the extracted values only once they are read back as SPEF
+  close [file tempfile spef_file .spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   set parasitics extracted
 } else {
   source $platform/setRC.tcl
@@ -57,7 +62,7 @@ sta::worst_slack_cmd max
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   lappend sinks $pin flop
 }
 foreach inst [[ord::get_db_block] getInsts] {
