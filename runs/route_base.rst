@@ -1,8 +1,8 @@
 Clock tree, routing and GDS of the base at 8.696 ns
 ===================================================
 
-This run took the placed base of ``place_base.rst`` (the netlist synthesized at 18:46 from
-commit 13effd2's RTL, 37,683 placed cells) through the clock tree, global route, antenna
+This run took the placed base of ``place_base.rst`` (the two-lane netlist of commit 13effd2,
+37,683 placed cells) through the clock tree, global route, antenna
 repair, detailed route, fill and GDS with ``make cts grt route final RUN=route`` at 8 threads.
 Timing is at the slow corner with 5% OCV and 0.25 ns setup uncertainty, and hold at the fast
 corner, both from the flow's own sessions with the SDC read again against the built tree.
