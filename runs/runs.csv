@@ -20,3 +20,4 @@ grt_no_repair,grt,2,8.696,-3.436,-70.210,-1.034,0,,5.129,55,,route_base.rst
 grt_repaired,grt,2,8.696,0.176,0.000,-1.034,0,,5.129,55,,route_base.rst
 route_base,final,2,8.696,-1.779,-9.169,-1.197,,0,5.129,55,41110,route_base.rst
 route_base_eco_view,final,2,8.333,-2.142,-27.985,-1.197,,0,5.129,55,41110,route_base.rst
+signoff_route_base,signoff,2,8.696,-2.581,-25.8,-1.096,,,5.129,54.6,41095,signoff_route_base.rst
