@@ -73,7 +73,10 @@ row yet.
      - medium
      - Root in the ds/hs gap beside row T, horizontal spines on Metal5 in the bands and
        channels, vertical drops only in the gaps and strips, taps balanced by delay.
-     - Open. The tree has not been built, and no clock-tree run is recorded.
+     - Open. The first routed base (*Clock tree, routing and GDS of the base at 8.696 ns*)
+       uses the tool's own tree with root buffers and trimming. It met 3.0 ns and 0.6 ns on
+       placement parasitics but not once routed (2.206 to 3.832 ns, skew 1.626 ns at the
+       slow corner). The designed trunk is not built.
    * - R7
      - About 3,700 tie cells on tied macro pins and 900 to 1,700 hold cells come on top of the
        25,000 to 32,000 logic cells, and the estimate left them out.

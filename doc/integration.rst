@@ -36,7 +36,8 @@ Views
      - one file per mode, func and scan_shift
 
 The views will be built by make from a clean checkout and the installed tools, and they are
-never committed. The committed flow ends at placement, so none of them exists yet. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
+never committed. ``make final`` builds the GDS, the routed netlist and the SPEF of the base.
+The LEF abstract and the Liberty timing models have no make target yet. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
 the SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C,
 and the fast corner uses them as they are.
 

@@ -479,8 +479,10 @@ taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM
 balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 551 flops,
 which are the FIFO write side with its synchronizers and ``u_reset_acq``.
 
-The committed flow ends at placement, so the tree has not been built yet. Every figure in this
-document that involves clock timing uses ideal clocks.
+The designed trunk is not built yet. The first routed base uses the tool's own tree, with a
+buffer at the ``clk`` pin, a repeater on the way to the root and trimmed delay chains. Its
+figures are in *Clock tree, routing and GDS of the base at 8.696 ns*. Other figures in this
+document that involve clock timing use ideal clocks.
 
 Clock gating and scan
 ---------------------
