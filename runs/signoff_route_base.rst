@@ -40,6 +40,7 @@ exceptions   PASS    3 of 3 items passed
 slack        FAIL    setup -2.581 ns, hold -1.096 ns, removal -0.113 ns, output hold -0.057 ns
 clocks       FAIL    port skew 0.504 ns (at most 0.5); clock-pin slew 749.7 ps at typical (at most 150)
 electrical   FAIL    slew on 323 pins, capacitance on 109 pins, fanout 16 on 3 clock buffers
+lvs          PASS    11 of 11 items passed, 1404 s; the SRAM macros are black boxes
 ===========  ======  =====================================================================
 
 The timing lines, as the tool printed them::
@@ -78,5 +79,6 @@ little. The chip's real supply points are not known here.
 Not finished
 ------------
 
-The decks group (the kit's DRC deck and LVS) had not finished when this record was written.
+The kit's DRC deck had not finished when this record was written. LVS passed, with the SRAM
+macros taken as black boxes.
 The clock-tree figures of the project's own report are in ``route_base.rst``.

@@ -40,7 +40,7 @@ parasitics, ideal clocks, 5% OCV and 0.25 ns setup uncertainty; "sign-off" figur
 | Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 586 flops, shift simulation passes | `scan_shift_sim` |
 | Static IR drop | at most 2% per rail | 0.149%, fed over every TopMetal1 strap | `signoff_route_base` |
 | Power, typical corner | estimate 150 to 200 mW | 153.7 mW on the workload run | `signoff_route_base` |
-| Routing, DRC and LVS | clean | router clean, 14 antenna nets; the kit's DRC and LVS not finished | `signoff_route_base` |
+| Routing, DRC and LVS | clean | router clean, 14 antenna nets, LVS clean; the kit's DRC deck not finished | `signoff_route_base` |
 
 ## Status
 
@@ -68,7 +68,7 @@ Closed:
 Open:
 - Timing closure of the routed base: setup and electrical misses on nets that detour around
   the macro rows, hold on the table inputs, three removal misses, antenna repair after
-  detailed routing, the kit's DRC and LVS (`signoff/pending`).
+  detailed routing, and the kit's DRC deck, which had not finished (`signoff/pending`).
 - The designed clock trunk (root beside row T, drops in the column gaps); the tree is the
   tool's own with root buffers and trimming, and misses the insertion and skew targets once
   routed.
