@@ -1,36 +1,56 @@
-# Root buffer and latency trim of the clk tree
+# Fanout split and latency balance of the clock trees
 
-# The SDC drives clk from sg13g2_buf_2, and the port then sees the whole wire to the tree's
-# root in the core's middle, about 0.5 ns of delay and a slow edge. A buf_16 at the pin takes
-# that wire instead.
+# The trunk and the leaf drivers come from flow/clock_trunk.tcl, and the tool's trees stand
+# below the leaf drivers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-insert_buffer -net clk -buffer_cell sg13g2_buf_16 -location [list $root_x $root_y] \
-  -buffer_name clk_port_buffer
 
-# Repeater halfway to the root
-# The wire from the north edge to the root is about 0.9 mm, and its RC delay alone was 0.3 ns
-set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set root_net [[$port_buffer findITerm X] getNet]
-set load_x 0
-set load_y 0
-set loads 0
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    set load_x [expr {$load_x + $x}]
-    set load_y [expr {$load_y + $y}]
-    incr loads
+# Fanout split
+# The tree builder's top buffer can drive 16 loads, against Liberty's limit of 8. Its loads
+# are split, in order along the longer side of their spread, among new buffers of at most 8.
+proc ::clock_split_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$driver_pin eq "" || ![sta::is_clock $driver_pin]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set xs [lmap iterm $loads {set box [$iterm getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap iterm $loads {set box [$iterm getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lmap iterm $loads x $xs y $ys {list [expr {$wide ? $x : $y}] $iterm $x $y}]
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {int(ceil([llength $keyed] / double($limit)))}]
+    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+      set group [lrange $keyed $first [expr {$first + $size - 1}]]
+      set cx [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]]] / [llength $group] / $dbu}]
+      set cy [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 3}]]] / [llength $group] / $dbu}]
+      set pins [lmap entry $group {
+        set iterm [lindex $entry 1]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $cx $cy] -buffer_name clk_split
+    }
+    incr split
   }
+  return $split
 }
-set repeater_x [expr {($root_x + $load_x / double($loads * $dbu)) / 2}]
-set repeater_y [expr {($root_y + $load_y / double($loads * $dbu)) / 2}]
-insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_16 -location [list $repeater_x $repeater_y] \
-  -buffer_name clk_trunk_buffer
+puts "Clock balance: split [::clock_split_fanout 8] clock nets of more than 8 loads"
 estimate_parasitics -placement
 
 # Latency at each sink of clk
@@ -137,9 +157,50 @@ proc ::pad_early_leaves {ceiling floor step} {
   return $padded
 }
 
-set latency_ceiling 2.70
+# Pad whole trees
+# A leaf driver of the trunk heads one tree of the tool. Where the tree's latest sink is early
+# by more than a step, a chain of buf_16 goes in ahead of the leaf driver, which delays the
+# whole tree at once.
+proc ::pad_trees {ceiling floor step room_step} {
+  set trees {}
+  dict for {sink latency} [::clock_sink_latencies] {
+    set inst [::clock_driver $sink]
+    while {$inst ne "" && ![string match clk_trunk_leaf_* [$inst getName]]} {
+      set input [::clock_input $inst]
+      if {$input eq ""} {
+        set inst ""
+        break
+      }
+      set inst [::clock_driver $input]
+    }
+    if {$inst ne ""} {
+      dict lappend trees [$inst getName] $latency
+    }
+  }
+  set buffers 0
+  dict for {name values} $trees {
+    set early [expr {$floor - [tcl::mathfunc::min {*}$values]}]
+    set room [expr {$ceiling - [tcl::mathfunc::max {*}$values]}]
+    set count [expr {min(int(ceil($early / $step)), int(floor($room / $room_step)))}]
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_tree_pad
+      incr buffers
+    }
+  }
+  return $buffers
+}
+
 set chain_step 0.11
-set skew_target 0.45
+set skew_target 0.35
+set tree_window 0.30
+set latencies [dict values [::clock_sink_latencies]]
+set latency_ceiling [tcl::mathfunc::max {*}$latencies]
+puts [format "Clock balance: clk latency %.3f to %.3f ns from the tree builder" \
+  [tcl::mathfunc::min {*}$latencies] $latency_ceiling]
 for {set round 0} {$round < 4} {incr round} {
   set chain_buffers [::trim_delay_chains $latency_ceiling [expr {$latency_ceiling - $skew_target}] $chain_step]
   if {![llength $chain_buffers]} break
@@ -148,12 +209,19 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   puts "Clock balance: removed [llength $chain_buffers] chain buffers"
 }
+for {set round 0} {$round < 3} {incr round} {
+  # A buf_16 ahead of a leaf driver adds about 0.10 ns at the slow corner
+  set buffers [::pad_trees $latency_ceiling [expr {$latency_ceiling - $tree_window}] 0.10 0.11]
+  if {!$buffers} break
+  estimate_parasitics -placement
+  puts "Clock balance: $buffers buffers ahead of early trees"
+}
 set latencies [dict values [::clock_sink_latencies]]
-puts [format "Clock balance: clk latency %.3f to %.3f ns after the trim" \
+puts [format "Clock balance: clk latency %.3f to %.3f ns after the trees" \
   [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-set latency_floor [expr {[tcl::mathfunc::max {*}$latencies] - $skew_target}]
+set latency_floor [expr {$latency_ceiling - $skew_target}]
 for {set round 0} {$round < 4} {incr round} {
-  set padded [::pad_early_leaves [expr {$latency_floor + $skew_target - 0.05}] $latency_floor $chain_step]
+  set padded [::pad_early_leaves [expr {$latency_ceiling - 0.05}] $latency_floor $chain_step]
   if {!$padded} break
   estimate_parasitics -placement
   puts "Clock balance: padded $padded leaves"

@@ -71,13 +71,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
 # Clock tree
+# flow/clock_trunk.tcl builds the designed trunk (root in the ds/hs gap beside row T, spines in
+# the bands, upright wires only in the gaps and strips) and leaf drivers for every band and
+# zone, and names the leaf nets in CTS_ARGS. The tool builds a tree below each leaf driver.
+export PRE_CTS_TCL = $(TFM_ROOT)/flow/clock_trunk.tcl
 # Liberty's fanout limit of 8 binds the clock buffers too, so clusters hold at most 8 sinks
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
-# A buffer every 400 um keeps the trunk to four or five levels across the 2.8 mm core. At
-# 150 um the paths were 12 buffers deep and the flops sat at 3.0 to 3.5 ns.
-export CTS_BUF_DISTANCE = 400
-# flow/cts_repair.tcl balances the tree and repairs timing once the SDC has been read again
+# No tree below a leaf driver spans more than about 460 um, so a buffer every 200 um keeps them
+# to two to four levels
+export CTS_BUF_DISTANCE = 200
+# flow/cts_repair.tcl balances the trees and repairs timing once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TFM_ROOT)/flow/cts_repair.tcl
 
@@ -97,9 +101,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TFM_ROOT)/flow/grt_antenna.tcl
 # Detailed route and fill
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# The global routes were repaired with a 30% ratio margin, and each later round would cost
-# another detailed route
+# flow/route_repair.tcl repairs timing, slew and capacitance on the extracted routed wires,
+# routes the changed nets again and then repairs antennas, so the stock loop after detailed
+# routing is left out
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TFM_ROOT)/flow/route_repair.tcl
 # Decap cells after routing break the kit's Metal1 rules, so fill uses the plain fillers only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
