@@ -5,7 +5,7 @@ The plan was reviewed against the specification before design work began, and th
 reviewed a second time. Each finding was shown with a concrete failing case. The table gives the
 failing case, its severity, the fix now in the design and the test or run that covers it. Rows
 R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
-we found while writing the specification.
+found while the specification was written.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -192,7 +192,7 @@ row yet.
 Other checks
 ------------
 
-Two scripts of our own check the netlists beyond the rows above. *Four-state start-up
+Two project scripts check the netlists beyond the rows above. *Four-state start-up
 simulation* (``scripts/fourstate_sim.sh``) shows that no control output is unknown after reset,
 on the synthesized and on the placed netlist. *Scan shift simulation*
 (``scripts/scan_shift_sim.sh``) shifts a pattern through all nine chains. Both were run before

@@ -53,8 +53,8 @@ and (gx+1, gy+1), the pixel delay is::
 
 ``acc`` is exact in 1/128 sample and fits in 17 bits. ``d`` is rounded half up to eighths of a
 sample and fits in 13 bits. For example, pixel (5, 10) has wx = 1 and wy = 2, so acc = 6 D00 + 2
-D10 + 6 D01 + 2 D11. With D00 = 1000, D10 = 1010, D01 = 1004 and D11 = 1013 we get acc = 16,070
-and d = 1,004.
+D10 + 6 D01 + 2 D11. With D00 = 1000, D10 = 1010, D01 = 1004 and D11 = 1013 this gives acc =
+16,070 and d = 1,004.
 
 Gate and sample interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -69,7 +69,7 @@ value. When 0 <= o < 2040 the lane takes w = o >> 3 (0 to 254) and f = o & 7 and
 
 where ``>>>`` is an arithmetic shift, which rounds towards minus infinity. Outside that range
 the contribution is zero. Because v lies between s0 and s1, it fits in 16 bits. For example,
-with G_m = 100 and d = 1,004 we get o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample
+with G_m = 100 and d = 1,004 the offset is o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample
 126 is -1,001, then v = 1000 + floor(-8004 / 8) = -1.
 
 Sums and fusion
@@ -291,7 +291,7 @@ The frame period, from one frame's first output beat to the next, is then::
    131,072 accumulate cycles + 1,024 drain cycles + fill <= 132,200
 
 which leaves 104 cycles for the fill. The fill is T_RD, the lane's read-add-write latency, the
-start of fusion and the hand-over to the next slot, which we expect to be about 20 cycles. At
+start of fusion and the hand-over to the next slot, which is expected to be about 20 cycles. At
 120 MHz a frame takes 1.10 ms, about 900 frames/s. The workload run measures the period and
 reports it as ``frame_cycles``, which the sign-off goal holds to 132,200 with ``out_tready``
 high.
@@ -351,7 +351,7 @@ Resets
      - flops that drive an SRAM pin, and all engine state
 
 ``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset. It therefore asserts
-synchronously to the clock. We do this for the SRAM-facing logic because an asynchronous
+synchronously to the clock. The SRAM-facing logic uses it because an asynchronous
 assertion can clear an address, data or enable flop a fraction of a nanosecond after an edge,
 inside the macro's input hold window (about 0.35 to 0.46 ns at the fast corner for ordinary
 slews). A write in flight could then land on a mix of the old and new address. Because the
@@ -442,7 +442,7 @@ budget.
 
 The specification gives the scan ports a budget only in scan_shift. In func mode ``scan_out`` is
 still driven by the last flop of each chain, so that path exists, but only the tester reads the
-port and only while shifting. We therefore give it no output delay in func mode and bound it with
+port and only while shifting. It therefore has no output delay in func mode and is bounded by
 ``set_max_delay 8.0`` and ``-ignore_clock_latency`` instead, which leaves no func-mode path
 unconstrained without inventing a budget. ``scan_in`` needs no bound, because the tester holds it
 outside a shift and with ``scan_en`` low no flop reads it.
@@ -638,7 +638,7 @@ including the periphery VDD! stubs. VDD! and VDDARRAY! both go to VDD.
 
 This differs from the plan, which also had horizontal Metal5 straps over the cells. With those
 straps pdngen reported the Metal1 rails between them as 208 unconnected channels and stopped with
-PDN-0179 (unable to repair all channels), so we dropped them. The placed base has every VDD and
+PDN-0179 (unable to repair all channels), so they were dropped. The placed base has every VDD and
 VSS shape connected. The cost is a longer path from a rail to the pins, which the IR-drop
 analysis still has to confirm. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.
@@ -668,7 +668,7 @@ Budgets
      - About 0.35 to 0.46 ns at the fast corner and 0.85 to 1.1 ns at the slow corner on address
        and data. Each 2P macro has 54 driven inputs and each table 75, about 870 pins with one or
        two delay cells each. The kit's fast SRAM models are characterized at -55 C, against -40 C
-       for the standard cells, and we use them as they are.
+       for the standard cells, and they are used as they are.
    * - Cells
      - The plan allowed 25,000 to 32,000 logic cells at two lanes. Synthesis gives 32,017,
        flops (5,237) and the 11 clock gates included. The 4,240 tied pins of the macros and

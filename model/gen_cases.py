@@ -101,7 +101,7 @@ def full_scale_ascans():
 def opposed_ascans(words, gates):
     """A-scans whose ds sums are positive and mc sums negative at every pixel.
 
-    We solve for the smallest set of samples that gives chosen sums through the
+    This solves for the smallest set of samples that gives chosen sums through the
     interpolation weights (conjugate gradients on the normal equations), then round.
     """
     delays = model.pixel_delays(model.node_mode_delays(model.unpack_table(words)))

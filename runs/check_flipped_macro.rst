@@ -1,8 +1,8 @@
 Floorplan check on a flipped macro
 ==================================
 
-To see the floorplan check fail, we wrote the placed database of the base run as a DEF and
-turned one macro of row A upside down by hand, from N (R0) to FS (MX)::
+To see the floorplan check fail, the placed database of the base run was written as a DEF and
+one macro of row A was turned upside down in it, from N (R0) to FS (MX)::
 
    <     - u_acc_l1_ds.u_mem RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 238080 1636210 ) N ;
    >     - u_acc_l1_ds.u_mem RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 238080 1636210 ) FS ;

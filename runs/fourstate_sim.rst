@@ -1,7 +1,7 @@
 Four-state start-up simulation
 ==============================
 
-We ran scripts/fourstate_sim.sh (commit 0d8d824) in Icarus Verilog 13.0 on the synthesized
+scripts/fourstate_sim.sh (commit 0d8d824) ran in Icarus Verilog 13.0 on the synthesized
 netlist of the base run, ``build/flow/base/results/ihp-sg13g2/trevally_tfm/base/1_2_yosys.v``.
 That netlist was synthesized from the RTL of commit c9465b8 and has 5,237 flops. The kit's
 cell models and the SRAM models (with ``FUNCTIONAL``) stand in for the cells and macros.

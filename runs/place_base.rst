@@ -21,8 +21,8 @@ The core was sized from the netlist, as flow/core_area.tcl and flow/floorplan.tc
    Floorplan: ch0 151.2, centre 271.1 below and 270.6 above row T, ch1 153.9 um
    Floorplan: 1027 tie cells
 
-The placement growth in that estimate is 8%, measured on the previous run, where the 10% that
-we started from left the placed design at 52.7%. After placement the 37,683 cells take
+The placement growth in that estimate is 8%, measured on the previous run, where the first estimate of 10%
+left the placed design at 52.7%. After placement the 37,683 cells take
 624,562 um2 and the floorplan check reads 52.9% utilization. ``make check-floorplan`` passes
 every item, including nine complete chains of 551 to 586 flops, none of which ends on a
 synchronizer's first stage.
@@ -133,7 +133,7 @@ mostly free, which is the room that the 120 MHz ECO needs.
 Power grid
 ----------
 
-We first gave the core grid horizontal Metal5 straps over the cells as well. On this floorplan
+The first core grid had horizontal Metal5 straps over the cells as well. On this floorplan
 pdngen then reported the Metal1 rails between them as 208 unconnected channels and stopped::
 
    [WARNING PDN-0178] Remaining channel (10.0800, 14.9000) - (235.6800, 30.4600) on Metal1 for nets: VDD

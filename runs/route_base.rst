@@ -26,7 +26,7 @@ then padded the SRAM pins and the ungated registers with chains of up to ten sg1
 SDC drives clk from sg13g2_buf_2, so the port pin saw the whole 0.9 mm wire to the root in
 the core's middle, which cost 0.5 ns and a 0.75 ns edge.
 
-We kept the tool's tree below the clock gates and fixed the rest in ``flow/clock_balance.tcl``,
+The tool's tree stayed below the clock gates, and the rest was fixed in ``flow/clock_balance.tcl``,
 which runs in the tree step's hook ahead of timing repair:
 
 * CTS_BUF_DISTANCE 400 and a cluster diameter of 100 um, which cut the paths to four or five
@@ -72,7 +72,7 @@ The worst paths ran through nets such as the output of ``_45683_`` (sg13g2_nor2_
 5.6 ns slew) in tfm_regs' table write logic, with 461 slew and capacitance misses in all.
 Metal1 to Metal4 are blocked over the macros and Metal5 runs only across them, so a net whose
 pins lie above and below a macro row must detour to a column gap or a strip. Placement
-estimated those nets straight across. We then let global route repair on its own parasitics
+estimated those nets straight across. Global route then repaired on its own parasitics
 (SKIP_INCREMENTAL_REPAIR 0), which sized 34 cells and put 240 buffers on 202 nets, and setup
 came back to +0.176 ns.
 

@@ -2,7 +2,7 @@ Scan shift simulation
 =====================
 
 The nine scan chains are stitched by location after global placement (flow/scan_stitch.tcl).
-We checked them on the placed database of the base run,
+They were checked on the placed database of the base run,
 ``build/flow/base/results/ihp-sg13g2/trevally_tfm/base/3_place.odb``, whose netlist comes from the
 RTL of commit c9465b8 and whose chains were stitched by the script of commit a6a70fd. The
 check is scripts/scan_shift_sim.sh (commit 59ff18e).

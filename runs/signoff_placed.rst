@@ -1,7 +1,7 @@
 Sign-off checks on the placed netlist
 =====================================
 
-Before any clock tree or routing existed we ran the sign-off checks that need only a netlist on
+Before any clock tree or routing existed, the sign-off checks that need only a netlist ran on
 the placed, scan-stitched database of a clean checkout (commit 76103f3, RTL as of 93eeed5),
 built by ``make ci`` in its own folder. The command was::
 

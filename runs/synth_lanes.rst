@@ -1,11 +1,11 @@
 Synthesis at one and two pixel lanes
 ====================================
 
-We synthesized trevally_tfm with the ORFS configuration in flow/config.mk at
+trevally_tfm was synthesized with the ORFS configuration in flow/config.mk at
 ``PIXEL_LANES`` = 2 and 1 (``make synth RUN=lanes2`` and ``RUN=lanes1``), with ABC's area
 script mapping for 8.333 ns at the slow corner. The first netlists were built from the working
 tree at commit ae22304, which then held uncommitted edits of tfm_loader and tfm_fusion (marked
-ae22304+ below). Once the loader had landed we synthesized two lanes again from a clean export
+ae22304+ below). Once the loader was complete, two lanes were synthesized again from a clean export
 of commit 13effd2 (``RUN=base``). The counts come from ``make cells``
 (scripts/count_cells.py).
 
@@ -38,7 +38,7 @@ The yosys statistics for two lanes::
 Choice
 ------
 
-We keep two lanes. One lane saves about 6,800 logic cells and three macros, but a pair then
+The design keeps two lanes. One lane saves about 6,800 logic cells and three macros, but a pair then
 takes 1,024 cycles and a frame about 263,000, which misses the specification's limit of
 132,200 cycles per frame by a factor of two. At two lanes the logic is at the top of the
 planned 25,000 to 32,000 cells.

@@ -25,7 +25,7 @@ mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Flops behind a clock gate see the edge a few delta cycles after the free clock, so with
-# zero-delay outputs they can take the new data. We give every flop and latch output 100 ps
+# zero-delay outputs they can take the new data. Every flop and latch output gets 100 ps
 # in a copy of the cell models, kept in the build folder.
 sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_qdelay.v"

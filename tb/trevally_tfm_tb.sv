@@ -41,7 +41,7 @@ module trevally_tfm_tb;
   localparam real ACQ_PHASE_NS = 3.183;
 
   // The port can only show when the last input beat was taken, not when the lanes wrote
-  // the last sum. From that beat we allow 1,200 clk cycles for the first output beat: the
+  // the last sum. From that beat the bench allows 1,200 clk cycles for the first output beat: the
   // FIFO and synchronizers (under 40), one 512-cycle slot, the read offset, the lane
   // pipeline and fusion's 7 cycles come to about 600, so only a stall shows.
   localparam int FIRST_BEAT_BOUND = 1200;
