@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 SYNTH_INPUTS = $(or $(VERILOG_FILES),$(wildcard design.json rtl/*.sv)) constraints/trevally_tfm_func.sdc
 SYNTH_SECTIONS = |Sources and constraints|Macros|Corners|Synthesis|
 FLOORPLAN_INPUTS = flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-	flow/scan_replace.tcl flow/pdn.tcl
+	flow/scan_replace.tcl flow/pdn.tcl flow/set_rc.tcl
 FLOORPLAN_SECTIONS = |Floorplan|
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_SECTIONS = |Placement|
@@ -83,6 +83,19 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) clean_finish
 	$(ORFS) finish
+
+# Hand-off views
+# Timing views of the routed block, one corner a session: with several corners loaded, the
+# fast view gets the slow corner's clock-to-output, which would hide hold misses at the chip
+VIEWS = $(CURDIR)/build/views/$(RUN)
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/trevally_tfm_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/trevally_tfm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
 
 # Checks and reports
 cells: $(RESULTS)/1_synth.odb

@@ -48,6 +48,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export DONT_USE_CELLS += sg13g2_dfrbp_1
 
 # Floorplan
+# Wire parasitics fitted to the kit's extraction, for every estimate from here to routing
+export LAYER_PARASITICS_FILE = $(TFM_ROOT)/flow/set_rc.tcl
 export PRE_FLOORPLAN_TCL = $(TFM_ROOT)/flow/core_area.tcl
 export POST_FLOORPLAN_TCL = $(TFM_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(TFM_ROOT)/flow/tracks.tcl
