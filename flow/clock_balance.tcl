@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Fanout split
-# The tree builder's top buffer can drive 16 loads, against Liberty's limit of 8. Its loads
-# are split, in order along the longer side of their spread, among new buffers of at most 8.
+# The tree builder's top buffer can drive 16 loads, and a clock gate's driver one leaf for every
+# band and zone of its sinks, against Liberty's limit of 8. The loads are split, in order along
+# the longer side of their spread, among new buffers of at most 8 that stand beside the driver,
+# so that the wires still leave from the trunk's channel. Placed at their loads' centre, such a
+# buffer can land on a macro row and its wires detour round it (0.5 ns on the first trunk).
 proc ::clock_split_fanout {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,10 +39,11 @@ proc ::clock_split_fanout {limit} {
     set keyed [lsort -integer -index 0 $keyed]
     set groups [expr {int(ceil([llength $keyed] / double($limit)))}]
     set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    set box [$driver getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     for {set first 0} {$first < [llength $keyed]} {incr first $size} {
       set group [lrange $keyed $first [expr {$first + $size - 1}]]
-      set cx [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]]] / [llength $group] / $dbu}]
-      set cy [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $group {lindex $entry 3}]]] / [llength $group] / $dbu}]
       set pins [lmap entry $group {
         set iterm [lindex $entry 1]
         get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
