@@ -62,8 +62,8 @@ row yet.
        3 x 784.48 + 2 x 100 = 2,553 um, but only 2,256 um lie between the 250 um and 325 um
        strips.
      - high
-     - Table 0 ends at the ds/hs gap and tables 1 and 2 abut east of it. On the built core
-       this leaves 129.1 um and 197.9 um of the strips beside row T.
+     - Table 0 ends at the ds/hs gap and tables 1 and 2 stand east of it, 2.4 um apart (row
+       D6). On the built core this leaves 126.7 um and 192.6 um of the strips beside row T.
      - ``scripts/check_floorplan.tcl`` (``make check-floorplan``) on the placed base, and its
        failing demonstration in *Floorplan check on a flipped macro*
    * - R6

@@ -3,11 +3,10 @@ Trevally-TFM integration notes
 
 Trevally-TFM is delivered as one flat hard block, ``trevally_tfm``, placed between the
 acquisition front end and the host interface. It contains its 15 SRAM macros, a power grid up to
-TopMetal1 and the clock trees. The core is 2,780.64 x 1,844.64 um, with a margin of 10.08 um
-on the west and east sides and 11.34 um on the north and south, so the die is 2,800.80 x
-1,867.32 um (3:2 within 0.01%). The flow sizes the core from the synthesized netlist, so the
-outline can move until it is frozen with the base. The LEF abstract will give the exact
-outline. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
+TopMetal1 and the clock trees. The core is 2,775.36 x 1,840.86 um, with a margin of 10.08 um
+on the west and east sides and 11.34 um on the north and south, so the die is 2,795.52 x
+1,863.54 um (3:2 within 0.01%). The flow sizes the core from the synthesized netlist of the
+frozen RTL, and the LEF view (``make views``) gives the exact outline. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
 
 Two databases are to be released. The base closes at 115 MHz, and the 120 MHz database is derived from
 it by timing ECO rounds that keep its pins, outline and power grid. The chip floorplan therefore
@@ -79,8 +78,8 @@ both run at 20 MHz.
 
 The ``clk`` tree must keep the insertion delay from the ``clk`` pin at most 3.0 ns at every flop
 and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits on the same
-chip tree, balance to the block. The Liberty model will include the insertion delay in its port
-timing. The tree has not been built yet.
+chip tree, balance to the block. The Liberty views include the insertion delay in their port
+timing (``make views``, one corner a session).
 
 The block's port timing assumes an input and output delay outside it of 9.0 ns on the
 acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output stream.

@@ -473,16 +473,29 @@ within 0.6 ns, so that the tree balances with the host interface on the same chi
 Over the macros Metal1 to Metal4 are blocked and TopMetal1 carries the grid. Vertical wires of
 any kind therefore run only in the column gaps and the strips, while Metal5 can cross the macros
 horizontally. An H-tree from the core centre would start on table 1 and drop onto macro columns,
-so the plan puts the root in the ds/hs gap beside row T, runs horizontal spines in the bands and
-channels, drops them in the column gaps and strips, and balances the taps by delay. Below the
-taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock pin is
-balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 551 flops,
-which are the FIFO write side with its synchronizers and ``u_reset_acq``.
+so the root stands in the ds/hs gap beside row T, horizontal spines run in the bands and
+channels, vertical wires stay in the column gaps and strips, and the taps are balanced by delay.
+Below the taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock
+pin is balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 551
+flops, which are the FIFO write side with its synchronizers and ``u_reset_acq``.
 
-The designed trunk is not built yet. The first routed base uses the tool's own tree, with a
-buffer at the ``clk`` pin, a repeater on the way to the root and trimmed delay chains. Its
-figures are in *Clock tree, routing and GDS of the base at 8.696 ns*. Other figures in this
-document that involve clock timing use ideal clocks.
+``flow/clock_trunk.tcl`` builds the trunk ahead of the tree builder, from the placed macros:
+
+* a buf_16 at the ``clk`` pin, repeaters down the ds/hs gap and the root beside row T;
+* a spine buffer for each of the four bands (ch0, the centre bands below and above row T, ch1)
+  in the ds/hs gap, with repeaters every 500 um;
+* along each band, a tap at the centre of each zone's sinks (six zones across the core), which
+  drives that zone's clock gates and a leaf driver for its other sinks;
+* each clock gate whose sinks lie in two bands moves into a channel that joins both (the west
+  strip, the ds/hs gap, the hs/mc gap except across row T, or the east strip), and a buf_16
+  beside it drives a leaf driver for every band and zone of its sinks;
+* ``acq_clk`` gets its own pin buffer on the west edge and taps in the west strip.
+
+The tool then builds a tree below each leaf driver only, none wider than about 460 um.
+``flow/clock_balance.tcl`` splits any clock net of more than 8 loads among buffers beside its
+driver, delays early trees as a whole with buf_16 ahead of their leaf drivers, and pads single
+early leaves last. The routed figures are in the run records; other figures in this document
+that involve clock timing use ideal clocks.
 
 Clock gating and scan
 ---------------------
@@ -559,7 +572,7 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - lane-1 sample fetch, register decode, sequencer
      -
    * - row T
-     - table 0, gap, tables 1 and 2 abutted
+     - table 0, gap, tables 1 and 2 2.4 um apart
      - face south (R0)
    * - lower centre
      - interpolator, lane-0 sample fetch
@@ -586,21 +599,22 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
 No unit is fenced to its band. The table shows where the data flow draws each unit, and the
 placer decides the rest.
 
-Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the 1,845 um
-height, and of the 847 um left each channel gets 18% and each centre band 32%, snapped to rows.
-On the base this gives 151.2 um for ch0, 153.9 um for ch1, and 271.1 um and 270.6 um for the
+Rows A and D sit on the core edges. The macros take 4 x 219.77 + 118.78 = 998 um of the 1,841 um
+height, and of the 842 um left each channel gets 18% and each centre band 32%, snapped to rows.
+On the base this gives 151.2 um for ch0, 157.7 um for ch1, and 267.3 um and 266.8 um for the
 centre bands below and above row T. The centre bands get more because they hold the sample fetch of both lanes, the
 interpolator, the register decode and the sequencer, and because the lower one has pin edges on
 both sides.
 
 Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. The
-remaining 524 um of the 2,781 um width is split 250:325 between the strips, because fusion in the
-east needs more room than the loader in the west. That gives 228.0 um west and 295.6 um east.
+remaining 519 um of the 2,775 um width is split 250:325 between the strips, because fusion in the
+east needs more room than the loader in the west. That gives 225.6 um west and 292.8 um east.
 The tables are 2,353 um long together, and row T cannot keep both gaps and the full strips. It
 would need 2,553 um and only 2,256 um lie between the strips. Table 0 therefore ends at the
-ds/hs gap and tables 1 and 2 abut east of it. This leaves 129.1 um of the west strip and
-197.9 um of the east strip beside row T, and row T can be crossed in the west strip, the ds/hs
-gap and the east strip.
+ds/hs gap and tables 1 and 2 stand east of it, 2.4 um apart. Abutted, their edge shapes broke
+the kit's Metal1 spacing (M1.b) and NWell spacing (NW.b1) rules, and 2.4 um is more than
+NW.b1's 1.8 um. This leaves 126.7 um of the west strip and 192.6 um of the east strip beside
+row T, and row T can be crossed in the west strip, the ds/hs gap and the east strip.
 
 Every macro has a 10 um keep-out on its pin edge, which leaves the router room to reach the
 pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry all vertical wires
