@@ -5,7 +5,7 @@ The plan was reviewed against the specification before design work began, and th
 reviewed a second time. Each finding was shown with a concrete failing case. The table gives the
 failing case, its severity, the fix now in the design and the test or run that covers it. Rows
 R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
-found while the specification was written.
+found while the specification was written, and D6 to D8 faults that the layout runs showed.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -71,12 +71,11 @@ row yet.
        x of about 708 and 2,125 um fall over macro columns, where Metal2 and Metal4 are blocked
        and TopMetal1 is the grid.
      - medium
-     - Root in the ds/hs gap beside row T, horizontal spines on Metal5 in the bands and
-       channels, vertical drops only in the gaps and strips, taps balanced by delay.
-     - Open. The first routed base (*Clock tree, routing and GDS of the base at 8.696 ns*)
-       uses the tool's own tree with root buffers and trimming. It met 3.0 ns and 0.6 ns on
-       placement parasitics but not once routed (2.206 to 3.832 ns, skew 1.626 ns at the
-       slow corner). The designed trunk is not built.
+     - Root in the ds/hs gap beside row T, spines in the bands and channels, vertical wires
+       only in the gaps and strips, taps balanced by delay (``flow/clock_trunk.tcl``,
+       ``flow/clock_balance.tcl``).
+     - ``make report-clock`` (``scripts/clock_report.tcl``) on the routed base, in
+       *Routed base with fitted wire parasitics*. See that record for whether it passes.
    * - R7
      - About 3,700 tie cells on tied macro pins and 900 to 1,700 hold cells come on top of the
        25,000 to 32,000 logic cells, and the estimate left them out.
@@ -186,8 +185,35 @@ row yet.
      - low
      - The staging register and the read-slice select are placed south of row T, so that one
        32-bit slice crosses each way.
-     - Open. The trial global route of the placed base has no overflow, but where the placer
-       put the staging register has not been checked.
+     - The trunk's log on the placed base: all 192 sinks of the staging register's clock gate
+       lie in the centre band below row T (``Clock trunk: gate u_regs.u_staging_gate.u_cell in
+       band, 192 sinks in cl 192``).
+   * - D6
+     - Tables 1 and 2 abutted as the plan drew them. Their edge shapes then stood 0.12 um apart
+       on Metal1 and their NWells 1.66 um apart, and the kit's DRC deck flagged 101 M1.b and 2
+       NW.b1 markers at x = 1,808 um on the first routed base.
+     - medium
+     - Table 2 stands 2.4 um east of table 1, more than NW.b1's 1.8 um.
+     - ``scripts/check_floorplan.tcl`` (gap of 2.4 um), and sign-off's ``drc`` on the routed
+       base.
+   * - D7
+     - The platform's wire parasitics take 2.5 ohm/um on Metal2 and 0.086 fF/um on Metal5,
+       where the kit's extraction gives about 0.44 ohm/um and 0.18 fF/um. A net that global
+       route sent round table 0 through the west strip on Metal5 was estimated at 0.176 pF and
+       extracted at 0.405 pF. Repair left it on an sg13g2_xnor2_1, which then took 3.9 ns.
+     - high
+     - Wire parasitics fitted to the extraction (``scripts/fit_layer_rc.py``,
+       ``flow/set_rc.tcl``) for every estimate, and repair on the extracted routed wires
+       (``flow/route_repair.tcl``).
+     - *Designed clock trunk and repair on the routed wires* (the miss), *Routed base with
+       fitted wire parasitics* (after the fix).
+   * - D8
+     - The loader's clock gate drove more than eight leaves. The fanout split put its new
+       buffer at the centre of those leaves, which was on row T, and its wires to both bands
+       detoured round the tables. The loader's 555 sinks then lay above 3.1 ns.
+     - medium
+     - Split buffers stand beside their driver, in the trunk's channel.
+     - ``make report-clock`` in *Routed base with fitted wire parasitics*.
 
 Other checks
 ------------
