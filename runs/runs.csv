@@ -21,3 +21,15 @@ grt_repaired,grt,2,8.696,0.176,0.000,-1.034,0,,5.129,55,,route_base.rst
 route_base,final,2,8.696,-1.779,-9.169,-1.197,,0,5.129,55,41110,route_base.rst
 route_base_eco_view,final,2,8.333,-2.142,-27.985,-1.197,,0,5.129,55,41110,route_base.rst
 signoff_route_base,signoff,2,8.696,-2.581,-25.8,-1.096,,,5.129,54.6,41095,signoff_route_base.rst
+cts_trunk,cts,2,8.696,0.303,0.000,0.100,,,5.109,,,route_trunk.rst
+grt_trunk,grt,2,8.696,0.303,0.000,-0.242,0,,5.109,,,route_trunk.rst
+route_trunk_as_routed,route,2,8.696,-2.110,-19.578,-0.438,,0,5.109,,,route_trunk.rst
+route_trunk,final,2,8.696,-0.920,-54.240,-0.115,,0,5.109,55,42205,route_trunk.rst
+signoff_trunk,signoff,2,8.696,-1.563,-8.723,-0.065,,0,5.109,55,42205,signoff_trunk.rst
+view120_trunk,signoff,2,8.333,-1.926,-51.650,-0.065,,,5.109,55,42205,signoff_trunk.rst
+place_fitted_rc,place,2,8.696,,,,,,5.109,53.0,,route_fitted_rc.rst
+cts_fitted_rc,cts,2,8.696,0.704,0.000,0.099,,,5.109,,,route_fitted_rc.rst
+grt_fitted_rc,grt,2,8.696,0.304,0.000,-0.489,0,,5.109,,,route_fitted_rc.rst
+route_fitted_rc_as_routed,route,2,8.696,-0.791,-2.105,-0.581,,0,5.109,,,route_fitted_rc.rst
+route_fitted_rc,final,2,8.696,0.280,0.000,0.049,,0,5.109,55.1,41859,route_fitted_rc.rst
+view120_fitted_rc,signoff,2,8.333,-0.522,-6.306,0.038,,,5.109,55.1,41859,view120_fitted_rc.rst
