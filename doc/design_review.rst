@@ -74,16 +74,19 @@ row yet.
      - Root in the ds/hs gap beside row T, spines in the bands and channels, vertical wires
        only in the gaps and strips, taps balanced by delay (``flow/clock_trunk.tcl``,
        ``flow/clock_balance.tcl``).
-     - ``make report-clock`` (``scripts/clock_report.tcl``) on the routed base, in
-       *Routed base with fitted wire parasitics*. See that record for whether it passes.
+     - Open. ``make report-clock`` (``scripts/clock_report.tcl``) on the routed base of
+       *Routed base with fitted wire parasitics* fails: 2.222 to 3.041 ns, skew 0.819 ns at the
+       slow corner, skew 0.742 ns at typical and 0.670 ns at fast. The late sinks are gated trees
+       whose wires cross row T in the ds/hs gap, which the router detoured.
    * - R7
      - About 3,700 tie cells on tied macro pins and 900 to 1,700 hold cells come on top of the
        25,000 to 32,000 logic cells, and the estimate left them out.
      - medium
      - The budget counts ties and hold cells apart, and ties may be shared up to the fanout
        limit.
-     - *Synthesis at one and two pixel lanes* (ties and buffers counted apart). Hold cells
-       are open until hold repair.
+     - *Synthesis at one and two pixel lanes* (ties and buffers counted apart), and *Routed
+       base with fitted wire parasitics*: 1,028 shared ties, 1,290 hold buffers after the tree
+       and 241 after routing, counted apart from the logic.
    * - R8
      - Both lanes walked their cell columns top to bottom. The first cell of each column needs
        24 table reads in 16 cycles, which stalls about 8 cycles four times a pair, so a frame
@@ -110,8 +113,8 @@ row yet.
      - high
      - Every flop that drives an SRAM pin is reset by ``rst_core_n``, which asserts on a clock
        edge, so its reset is an ordinary timed path.
-     - ``test=core_reset`` (tables read back after the reset). Reset recovery and removal in
-       sign-off timing are open.
+     - ``test=core_reset`` (tables read back after the reset), and sign-off's recovery and
+       removal checks, which pass on the routed base (*Sign-off of the routed base*).
    * - RV2-3
      - The host writes slices 0 to 4, then ``rst_n`` pulses while its slice-5 write is on the
        pins. The reset clears the staged slices, the request is served after the release and
@@ -220,9 +223,9 @@ Other checks
 
 Two project scripts check the netlists beyond the rows above. *Four-state start-up
 simulation* (``scripts/fourstate_sim.sh``) shows that no control output is unknown after reset,
-on the synthesized and on the placed netlist. *Scan shift simulation*
-(``scripts/scan_shift_sim.sh``) shifts a pattern through all nine chains. Both were run before
-the clock tree, and neither has a routed netlist yet.
+on the synthesized, the placed and the routed netlist. *Scan shift simulation*
+(``scripts/scan_shift_sim.sh``) shifts a pattern through all nine chains. Both pass on the routed
+base (*Routed base with fitted wire parasitics*).
 
 Test weaknesses
 ---------------

@@ -89,6 +89,16 @@ wire arrives within 0.2 ns. The router took those wires round, because the ds/hs
 row T is full: the same crossing that the detoured data net of the trunk run could not use.
 The SRAM clock pins lie between 2.22 and 2.74 ns.
 
+How full that crossing is shows in the global routes: 877 nets have guides in the west strip
+beside row T (126.7 um wide, against the ds/hs gap's 100 um), the loader's own among them. A trial global route
+from this run's clock tree (``make -C $FLOW_HOME ... do-5_1_grt`` with a PRE_GLOBAL_ROUTE_TCL
+that sets Metal2's adjustment to 0.15 instead of 0.65 in the nine column gaps beside the macro
+rows) still had 870 such nets, and the interpolator's gate net kept a guide of 3,557 um
+against 3,881 um; the total guide length fell by 1.2%. The router's settings are therefore not
+the lever. What row T lacks is a second crossing: tables 1 and 2 stand 2.4 um apart, and a gap
+of about 100 um between them needs the strips beside row T narrowed to about 110 um each,
+which is a floorplan change for the next run.
+
 Other checks of this database
 -----------------------------
 
