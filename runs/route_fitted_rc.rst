@@ -106,6 +106,9 @@ Other checks of this database
   after exactly their length (846 cycles)``.
 * ``scripts/fourstate_sim.sh`` on 6_final.v: ``FOURSTATE PASS: no unknown control output in 380
   clk cycles after reset``.
+* ``scripts/check_floorplan.tcl`` fails, as it should, on the placed database of the first routed
+  base, whose tables 1 and 2 abut: ``MISS  table 2 stands 2.4 um east of table 1``,
+  ``FLOORPLAN CHECK FAILED: 1 misses``. On this run's placed database it passes every item.
 * ``scripts/check_floorplan.tcl`` on 6_final.odb passes every item but utilization, which the
   specification sets for the placed design: ``MISS  utilization 55.1% of the core, macros
   included (53 +- 2)``. The clock tree, hold buffers, repair buffers and diodes add the 2.1%.

@@ -33,3 +33,4 @@ grt_fitted_rc,grt,2,8.696,0.304,0.000,-0.489,0,,5.109,,,route_fitted_rc.rst
 route_fitted_rc_as_routed,route,2,8.696,-0.791,-2.105,-0.581,,0,5.109,,,route_fitted_rc.rst
 route_fitted_rc,final,2,8.696,0.280,0.000,0.049,,0,5.109,55.1,41859,route_fitted_rc.rst
 view120_fitted_rc,signoff,2,8.333,-0.522,-6.306,0.038,,,5.109,55.1,41859,view120_fitted_rc.rst
+signoff_fitted_rc,signoff,2,8.696,-0.159,-0.532,0.038,,0,5.109,55.1,41859,signoff_fitted_rc.rst
