@@ -34,9 +34,13 @@ Views
    * - SDC
      - one file per mode, func and scan_shift
 
-The views will be built by make from a clean checkout and the installed tools, and they are
-never committed. ``make final`` builds the GDS, the routed netlist and the SPEF of the base.
-The LEF abstract and the Liberty timing models have no make target yet. Figures that rest on the SRAM abstract and Liberty models are estimates. Note that
+The views are built by make from a clean checkout and the installed tools, and they are never
+committed. ``make final`` builds the GDS, the routed netlist and the SPEF of the base, and
+``make views`` copies them with the SDC, the LEF abstract and a Liberty timing model per corner
+into ``build/views/base``. Each Liberty model is written in a session of its own, because with
+several corners loaded the fast model took the slow corner's clock-to-output. The models still
+count the SDC's sg13g2_buf_2 port driver into their arcs. Figures that rest on the SRAM abstract
+and Liberty models are estimates. Note that
 the SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C,
 and the fast corner uses them as they are.
 

@@ -636,9 +636,10 @@ pixel tokens (about 50 signals) and the table traffic cross row T in the ds/hs g
 That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table staging
 register and the read-slice select have to sit south of row T, near the table pins, so that only
 one 32-bit slice crosses in each direction. Carrying the full 192-bit word both ways would need
-about 440 tracks with the tokens, more than the gap has. The flow does not fence the two, and
-where the placer put them has not been checked. The trial global route of the placed base left
-no overflow.
+about 440 tracks with the tokens, more than the gap has. The flow does not fence the two; on the
+routed base all 192 staging flops lie in the centre band below row T. Even so, the gap beside row
+T is full once routed, and global route sends nets that cross row T through the west strip
+instead (*Routed base with fitted wire parasitics*).
 
 Power grid
 ----------
@@ -653,14 +654,15 @@ including the periphery VDD! stubs. VDD! and VDDARRAY! both go to VDD.
 This differs from the plan, which also had horizontal Metal5 straps over the cells. With those
 straps pdngen reported the Metal1 rails between them as 208 unconnected channels and stopped with
 PDN-0179 (unable to repair all channels), so they were dropped. The placed base has every VDD and
-VSS shape connected. The cost is a longer path from a rail to the pins, which the IR-drop
-analysis still has to confirm. Signals stay on Metal1 to Metal5 and nothing of the
+VSS shape connected. The cost is a longer path from a rail to the pins. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.
 
 Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150
 to 200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA. The
 grid's effective resistance from the pins to the worst point must stay below about 0.14 ohm.
-The static IR drop has not been analysed yet.
+Sign-off's static analysis of the routed base, fed over every TopMetal1 pin shape, gives 0.16%
+(1.9 mV) on VDD (*Sign-off of the routed base*). The chip's real supply points are not known
+here, so the figure shows little about the drop the chip will see.
 
 Budgets
 -------
