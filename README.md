@@ -46,8 +46,7 @@ slow corner); "flow" figures are the flow's, on the kit's nominal extraction.
 
 Nothing is signed off: `signoff run signoff/trevally_tfm.toml` has not given SIGNOFF PASS. Its
 last full run on the base gave SIGNOFF OPEN: 27 checks passed and slack and electrical are
-open (`runs/signoff_fitted_rc.rst`). Each known
-miss stands in `signoff/pending` with its figure.
+open (run record *Sign-off of the routed base*). Each known miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 93eeed5. The routed runs above were synthesized from it,
 and sign-off's `rtl` and `equiv` checks hold the routed netlist to it. From here an RTL change
@@ -71,8 +70,8 @@ Closed:
   (`flow/route_repair.tcl`).
 - The project's own checks on the routed database: scan shift, four-state start-up, floorplan
   targets, and clock insertion and skew. Each was seen to fail on a bad input
-  (`runs/scan_shift_sim.rst`, `runs/fourstate_sim.rst`, `runs/check_flipped_macro.rst`,
-  `runs/route_trunk.rst`).
+  (run records *Scan shift simulation*, *Four-state start-up simulation*, *Floorplan check on a
+  flipped macro* and *Designed clock trunk and repair on the routed wires*).
 - Hand-off views (`make views`): LEF, GDS, netlist, SDC and a Liberty view per corner, each corner
   written in a session of its own.
 
@@ -85,10 +84,10 @@ Open:
   in the ds/hs gap, which the router detours because that crossing is full: 877 global routes
   use the west strip beside row T instead. Giving Metal2 its tracks back in the column gaps
   changed that by less than 1%, so the fix is in the floorplan (a second
-  crossing of row T), not in the router's settings (`runs/route_fitted_rc.rst`).
+  crossing of row T), not in the router's settings (run record *Routed base with fitted wire parasitics*).
 - The 120 MHz timing ECO and its own sign-off configuration.
 - Metal5 straps over the standard cells were dropped from the power grid, because the grid
-  generator could not connect the Metal1 rails between them (`runs/place_base.rst`); the rails
+  generator could not connect the Metal1 rails between them (run record *Floorplan and placement of the base at 8.696 ns*); the rails
   go straight to the TopMetal1 straps. The drop was analysed only with every TopMetal1 pin shape
   as a supply point, because the chip's supply points are not known here.
 - The Liberty views count the SDC's sg13g2_buf_2 port driver into their arcs; views from an SDC
