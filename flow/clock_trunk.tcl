@@ -1,15 +1,14 @@
 # Designed clock trunk of trevally_tfm, built ahead of the tree builder
 #
 # Metal1 to Metal4 are blocked over the macros, so a clock wire that runs upright across a
-# macro row has to detour to a column gap or a strip. The trunk therefore keeps every upright
-# wire in a channel (the west strip, the ds/hs gap, the hs/mc gap or the east strip) and every
-# tree that the tool builds inside one band:
+# macro row has to detour to a column gap or a strip. The trunk therefore keeps its upright
+# wires in the ds/hs gap (clk) and the west strip (acq_clk), and every gated clock and every tree
+# that the tool builds inside one band:
 #
 #   clk pin buffer - repeaters down the ds/hs gap - root beside row T in the ds/hs gap
 #     - one spine buffer per band in the ds/hs gap - taps along the band (repeaters every
 #       500 um) - the band's clock gates, and a leaf driver per tap for its ungated sinks
-#   clock gate, moved into the channel nearest to its sinks - one leaf driver per band that
-#     its sinks lie in, placed in that channel
+#   clock gate, with a copy in each further band of its sinks - one leaf driver per zone
 #   acq_clk pin buffer on the west edge - the same taps in the bands west of row T's gap
 #
 # The tool then builds a tree below each leaf driver (listed in CTS_ARGS) with at most eight
@@ -22,7 +21,7 @@ set ::trunk_core [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core
   [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 lassign $::trunk_core core_x0 core_y0 core_x1 core_y1
 
-# Rows and channels from the placed macros
+# Rows and bands from the placed macros
 proc ::trunk_macro_box {pattern} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes {}
@@ -60,32 +59,17 @@ set ::trunk_bands [list \
   [list cu [lindex $row_span(T) 1] [lindex $row_span(B) 0]] \
   [list ch1 [lindex $row_span(B) 1] [lindex $row_span(A) 0]]]
 
-# Channels, as {name x_centre rows_it_crosses}. The hs/mc gap ends at row T, where tables 1 and
-# 2 stand, so it joins ch0 to cl and cu to ch1 only.
+# Upright trunk wires run in the ds/hs gap for clk and in the west strip for acq_clk
 set west_x [expr {($core_x0 + min([lindex $column_span(ds) 0], [lindex $table_span 0])) / 2}]
 set gap1_x [expr {([lindex $column_span(ds) 1] + [lindex $column_span(hs) 0]) / 2}]
-set gap2_x [expr {([lindex $column_span(hs) 1] + [lindex $column_span(mc) 0]) / 2}]
-set east_x [expr {(max([lindex $column_span(mc) 1], [lindex $table_span 1]) + $core_x1) / 2}]
-set ::trunk_channels [list [list W $west_x {C T B}] [list g1 $gap1_x {C T B}] \
-  [list g2 $gap2_x {C B}] [list E $east_x {C T B}]]
-set ::trunk_row_between {{ch0 cl C} {cl cu T} {cu ch1 B}}
 set root_y [expr {([lindex $row_span(T) 0] + [lindex $row_span(T) 1]) / 2}]
 
 puts [format "Clock trunk: bands %s" [join [lmap band $::trunk_bands {format "%s %.1f-%.1f" {*}$band}] ", "]]
-puts [format "Clock trunk: channels %s" [join [lmap channel $::trunk_channels {format "%s x %.1f" {*}[lrange $channel 0 1]}] ", "]]
 
 proc ::trunk_band_y {name} {
   foreach band $::trunk_bands {
     if {[lindex $band 0] eq $name} {
       return [expr {([lindex $band 1] + [lindex $band 2]) / 2}]
-    }
-  }
-}
-
-proc ::trunk_channel_x {name} {
-  foreach channel $::trunk_channels {
-    if {[lindex $channel 0] eq $name} {
-      return [lindex $channel 1]
     }
   }
 }
@@ -105,42 +89,11 @@ proc ::trunk_band_of {y} {
   return $best
 }
 
-# Channels that join every band in a list
-proc ::trunk_open_channels {bands} {
-  set order [lmap band $::trunk_bands {lindex $band 0}]
-  set indices [lmap band $bands {lsearch $order $band}]
-  set rows {}
-  for {set i [tcl::mathfunc::min {*}$indices]} {$i < [tcl::mathfunc::max {*}$indices]} {incr i} {
-    lappend rows [lindex $::trunk_row_between $i 2]
-  }
-  set open {}
-  foreach channel $::trunk_channels {
-    set crosses [lindex $channel 2]
-    if {[llength [lmap row $rows {if {$row in $crosses} continue; set row}]] == 0} {
-      lappend open [lindex $channel 0]
-    }
-  }
-  return $open
-}
-
 # Zone of a point along a band: one of six equal spans of the core's width, so that no tree
 # below a leaf driver spreads over more than about 460 um
 proc ::trunk_zone_of {x} {
   lassign $::trunk_core x0 y0 x1 y1
   expr {min(5, max(0, int(6.0 * ($x - $x0) / ($x1 - $x0))))}
-}
-
-proc ::trunk_nearest_channel {x channels} {
-  set best ""
-  set best_distance 1e9
-  foreach name $channels {
-    set distance [expr {abs($x - [::trunk_channel_x $name])}]
-    if {$distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 # Pin position in um (an SRAM's clock pin lies on its pin edge, far from its centre)
@@ -209,7 +162,7 @@ proc ::trunk_driver {iterm} {
 }
 
 # A buffer ahead of some loads, with repeaters every 500 um on the way from the driver at
-# (x0, y0): upright first, in the driver's channel, then along the band
+# (x0, y0): upright first, then along the band
 proc ::trunk_route {iterms x0 y0 x y kind} {
   set inst [::trunk_buffer $iterms $x $y $kind]
   set length [expr {abs($y - $y0) + abs($x - $x0)}]
@@ -275,14 +228,37 @@ proc ::trunk_taps {root_inst root_x root_y} {
 set ::trunk_root_x $gap1_x
 
 # Clock gates
-# A gate whose sinks lie in more than one band moves into the channel nearest to them among
-# those that join all of their bands, at the height of the band with most of them. A buf_16
-# beside each gate drives a leaf driver for each band and zone of its sinks, and the tool
-# builds each zone's tree from it.
+# A gated clock never crosses a macro row. A gate whose sinks lie in more than one band gets a
+# copy in each further band, on the same clock and enables, and keeps the band with most of its
+# sinks. Only the enable then crosses the rows, and each copy is fed by its own band's tap.
+proc ::trunk_clone_gate {inst band iterms} {
+  set block [ord::get_db_block]
+  set name "[$inst getName]_$band"
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set gated [odb::dbNet_create $block "${name}_gclk"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $gated
+    } elseif {[$iterm isInputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  $clone setSourceType NETLIST
+  return $clone
+}
+
+# Each gate or copy stands in its band as near to the root's channel as its sinks' span allows,
+# and a buf_16 beside it drives a leaf driver for each zone of its sinks
+set gate_copies {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-  set loads [::trunk_loads [::trunk_output_net $inst]]
-  set groups [::trunk_group $loads]
+  set groups [::trunk_group [::trunk_loads [::trunk_output_net $inst]]]
   set home ""
   set home_count 0
   dict for {band zones} $groups {
@@ -292,29 +268,30 @@ foreach inst [$block getInsts] {
       set home_count $count
     }
   }
-  # The wire from the root through the gate to its farthest sink is shortest with the gate as
-  # near to the root's channel as its sinks' span allows
-  set xs [lmap iterm $loads {lindex [::trunk_pin_xy $iterm] 0}]
-  set near_x [expr {min(max($::trunk_root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
-  if {[dict size $groups] > 1} {
-    set channel [::trunk_nearest_channel $near_x [::trunk_open_channels [dict keys $groups]]]
-    set gate_x [::trunk_channel_x $channel]
-  } else {
-    set channel "band"
-    set gate_x $near_x
-  }
-  set gate_y [::trunk_band_y $home]
-  $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
-  set driver [::trunk_buffer $loads $gate_x $gate_y gate]
   dict for {band zones} $groups {
-    foreach zone [lsort -integer [dict keys $zones]] {
-      set iterms [dict get $zones $zone]
-      set leaf [::trunk_route $iterms $gate_x $gate_y [::trunk_centre_x $iterms] [::trunk_band_y $band] leaf]
-      lappend ::trunk_leaf_nets [[::trunk_output_net $leaf] getName]
+    set copy $inst
+    if {$band ne $home} {
+      set copy [::trunk_clone_gate $inst $band [concat {*}[dict values $zones]]]
     }
+    lappend gate_copies $copy $band $zones
   }
-  puts [format "Clock trunk: gate %s in %s, %d sinks in %s" [$inst getName] $channel [llength $loads] \
-    [join [lmap band [dict keys $groups] {format "%s %d" $band [llength [concat {*}[dict values [dict get $groups $band]]]]}] ", "]]
+}
+global_connect
+
+foreach {inst band zones} $gate_copies {
+  set loads [concat {*}[dict values $zones]]
+  set xs [lmap iterm $loads {lindex [::trunk_pin_xy $iterm] 0}]
+  set gate_x [expr {min(max($::trunk_root_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set gate_y [::trunk_band_y $band]
+  $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  ::trunk_buffer $loads $gate_x $gate_y gate
+  foreach zone [lsort -integer [dict keys $zones]] {
+    set iterms [dict get $zones $zone]
+    set leaf [::trunk_route $iterms $gate_x $gate_y [::trunk_centre_x $iterms] $gate_y leaf]
+    lappend ::trunk_leaf_nets [[::trunk_output_net $leaf] getName]
+  }
+  puts [format "Clock trunk: gate %s in %s at %.1f, %d sinks" [$inst getName] $band $gate_x [llength $loads]]
 }
 
 # clk: pin buffer on the north edge, repeaters down the ds/hs gap, root beside row T

@@ -65,7 +65,9 @@ export PRE_PDN_TCL = $(TFM_ROOT)/flow/scan_replace.tcl
 export PDN_TCL = $(TFM_ROOT)/flow/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(TFM_ROOT)/flow/scan_stitch.tcl
+# flow/table_read.tcl puts a buffer at each table read-data pin ahead of global placement
+export PRE_GLOBAL_PLACE_TCL = $(TFM_ROOT)/flow/table_read.tcl
+export POST_GLOBAL_PLACE_TCL = $(TFM_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TFM_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -33,13 +33,13 @@ set column_x(mc) [expr {$column_x(hs) + $column_pitch}]
 set east_strip [expr {$core_x1 - $column_x(mc) - $sram_width}]
 
 # Table row
-# Table 0 ends at the ds/hs gap, and tables 1 and 2 stand side by side east of it. Abutted,
-# their edge shapes broke the kit's M1.b and NW.b1 rules (runs/signoff_route_base.rst), so
-# they stand 2.4 um apart, more than the 1.8 um of NW.b1.
-set table_gap 2.40
+# Table 0 ends at the ds/hs gap and table 1 starts at the hs column. Table 2 stands 100 um east of
+# table 1, so row T can be crossed there too and not only in the strips and the ds/hs gap, which
+# the routed base showed full (clock and data nets detoured round row T).
+set table_gap 100.0
 set table_x(0) [snap [expr {$column_x(ds) + $sram_width - $table_width}] $site_width]
 set table_x(1) $column_x(hs)
-set table_x(2) [expr {$table_x(1) + $table_width + $table_gap}]
+set table_x(2) [snap [expr {$table_x(1) + $table_width + $table_gap}] $site_width]
 set table_west_strip [expr {$table_x(0) - $core_x0}]
 set table_east_strip [expr {$core_x1 - $table_x(2) - $table_width}]
 if {$table_west_strip < 50.0 || $table_east_strip < 50.0} {

@@ -139,11 +139,12 @@ foreach {west east} {ds hs hs mc} {
   result [expr {abs($gap - 100.0) <= 1.0}] [format "gap %s/%s %.2f um (100)" $west $east $gap]
 }
 
-# Table 0 ends at the ds/hs gap, and table 2 stands 2.4 um east of table 1, further than the
-# kit's NWell spacing of 1.8 um
+# Table 0 ends at the ds/hs gap, and table 2 stands about 100 um east of table 1, which gives row T
+# a crossing between them
 result [expr {abs($right(u_table,0) - $column_x(ds) - $sram_width) <= 0.5}] "table 0 ends at the ds/hs gap"
 result [expr {abs($left(u_table,1) - $column_x(hs)) <= 0.5}] "table 1 starts at the hs column"
-result [expr {abs($left(u_table,2) - $right(u_table,1) - 2.4) <= 0.01}] "table 2 stands 2.4 um east of table 1"
+set table_gap [expr {$left(u_table,2) - $right(u_table,1)}]
+result [expr {abs($table_gap - 100.0) <= 1.0}] [format "table 1/2 gap %.2f um (100)" $table_gap]
 
 # No two macros overlap
 set overlaps 0

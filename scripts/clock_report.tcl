@@ -39,7 +39,8 @@ source $root/constraints/trevally_tfm_func.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A routed database is extracted, anything earlier gets the placement estimate
+# A routed database is extracted, and anything earlier gets the fitted layer parasitics on its
+# global routes or, before global routing, on its placement
 set clock_net [[ord::get_db_block] findNet clk]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
@@ -50,8 +51,12 @@ if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   read_spef $spef_file
   file delete $spef_file
   set parasitics extracted
+} elseif {[grt::have_routes]} {
+  source $root/flow/set_rc.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
-  source $platform/setRC.tcl
+  source $root/flow/set_rc.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
