@@ -17,13 +17,13 @@ SYNTH_SECTIONS = |Sources and constraints|Macros|Corners|Synthesis|
 FLOORPLAN_INPUTS = flow/core_area.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl flow/set_rc.tcl
 FLOORPLAN_SECTIONS = |Floorplan|
-PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/table_read.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_SECTIONS = |Placement|
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl
 CTS_SECTIONS = |Clock tree|
 GRT_INPUTS = flow/fastroute.tcl flow/grt_antenna.tcl
 GRT_SECTIONS = |Global route|
-ROUTE_INPUTS = flow/route_repair.tcl
+ROUTE_INPUTS = flow/route_repair.tcl flow/incremental.tcl
 ROUTE_SECTIONS = |Detailed route and fill|
 FINAL_INPUTS =
 FINAL_SECTIONS = |Final report|
@@ -84,18 +84,69 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
+# ECO stages on the routed database
+# Each stage is a flow variant of its own. It reads sign-off's extraction of the previous
+# variant's 6_final.odb, runs flow/eco.tcl with the stage's edits, and ends with the flow's final
+# report and GDS. The closure stage is the base's last repair, at sign-off's corners.
+VARIANTS = $(WORK)/results/ihp-sg13g2/trevally_tfm
+ECO_INPUTS = flow/eco.tcl flow/incremental.tcl flow/fastroute.tcl flow/drivers.tcl
+CLOSURE_INPUTS = $(ECO_INPUTS) flow/signoff_repair.tcl
+$(STAMPS)/closure: FORCE ; @$(call stamp,closure,$(CLOSURE_INPUTS),|ECO|)
+
+# Arguments: variant, start variant, edit script, clk period (empty for the base's)
+define eco_stage
+	rm -rf $(WORK)/parasitics/$(2) $(VARIANTS)/$(1)
+	signoff run signoff/trevally_tfm.toml --only parasitics -D run=$(RUN) -D variant=$(2) \
+	  --out $(WORK)/parasitics/$(2) > $(WORK)/parasitics_$(2).log
+	mkdir -p $(VARIANTS)/$(1)
+	cp $(VARIANTS)/$(2)/6_final.odb $(VARIANTS)/$(1)/6_0_eco_start.odb
+	cp $(VARIANTS)/$(2)/6_final.sdc $(VARIANTS)/$(1)/6_0_eco_start.sdc
+	TFM_ECO_SPEF=$(WORK)/parasitics/$(2)/parasitics TFM_ECO_EDIT=$(CURDIR)/$(3) $(if $(4),CLK_PERIOD=$(4)) \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(VARIANTS)/$(1)/6_1_fill.odb
+	cp $(VARIANTS)/$(1)/6_1_fill.sdc $(VARIANTS)/$(1)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+.PHONY: closure
+closure: $(VARIANTS)/closure/6_final.gds
+$(VARIANTS)/closure/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/closure
+	$(call eco_stage,closure,base,flow/signoff_repair.tcl,)
+
+# 120 MHz timing ECO
+# Rounds eco/round1.tcl, eco/round2.tcl and so on run in order on the closed base at clk
+# 8.333 ns, each into a variant of its own, so a failed round restarts from the last good one
+ECO_PERIOD = 8.333
+ECO_ROUNDS = $(patsubst eco/round%.tcl,%,$(sort $(wildcard eco/round*.tcl)))
+ECO_LAST = eco_r$(lastword $(ECO_ROUNDS))
+
+define eco_round
+$(STAMPS)/eco_r$(1): FORCE ; @$$(call stamp,eco_r$(1),$(ECO_INPUTS) eco/round$(1).tcl,|ECO|)
+$(VARIANTS)/eco_r$(1)/6_final.gds: $(VARIANTS)/$(2)/6_final.gds $(STAMPS)/eco_r$(1)
+	$$(call eco_stage,eco_r$(1),$(2),eco/round$(1).tcl,$(ECO_PERIOD))
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),closure,eco_r$(shell expr $(round) - 1)))))
+
+.PHONY: eco
+eco: $(VARIANTS)/$(ECO_LAST)/6_final.gds build/eco/design.json
+
+# The ECO's design file is design.json with clk at 8.333 ns, so that sign-off runs the bench and
+# the power workload at the ECO's period
+build/eco/design.json: design.json
+	mkdir -p $(dir $@)
+	$(or $(PYTHON_EXE),python3) -c 'import json, sys; design = json.load(open("design.json")); \
+	  [clock.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for clock in design["clocks"] if clock["port"] == "clk"]; \
+	  json.dump(design, sys.stdout, indent=2)' > $@
+
 # Hand-off views
-# Timing views of the routed block, one corner a session: with several corners loaded, the
-# fast view gets the slow corner's clock-to-output, which would hide hold misses at the chip
-VIEWS = $(CURDIR)/build/views/$(RUN)
-.PHONY: views
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/trevally_tfm_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(RESULTS)/trevally_tfm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+# One folder for each signed database, with the parasitics of its own sign-off run, so they come
+# after make signoff (build/signoff/base and build/signoff/eco)
+.PHONY: views views-base views-eco
+views: views-base views-eco
+views-base: $(VARIANTS)/closure/6_final.gds
+	bash scripts/write_views.sh $(VARIANTS)/closure build/signoff/base build/views/base_115mhz
+views-eco: $(VARIANTS)/$(ECO_LAST)/6_final.gds
+	CLK_PERIOD=$(ECO_PERIOD) bash scripts/write_views.sh $(VARIANTS)/$(ECO_LAST) build/signoff/eco build/views/eco_120mhz
 
 # Checks and reports
 cells: $(RESULTS)/1_synth.odb
@@ -119,6 +170,13 @@ report-clock: $(CLOCK_DB)
 image-placed: $(RESULTS)/3_place.odb
 	TFM_IMAGE_DB=$(RESULTS)/3_place.odb TFM_IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 2 scripts/layout_image.tcl
+
+# Sign-off
+# Builds every database from what is committed, then runs signoff on each configuration and the
+# project's own scripts, and prints one verdict. SIGNOFF_ARGS passes --record or --release.
+.PHONY: signoff
+signoff: closure eco
+	ECO_LAST=$(ECO_LAST) bash scripts/signoff_all.sh base eco
 
 # Continuous integration
 # Sign-off's function group, the flow through placement, early sign-off and the floorplan check

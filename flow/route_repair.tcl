@@ -9,6 +9,7 @@
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+source [file join [file dirname [info script]] incremental.tcl]
 
 # Constraints against the built tree
 set ::clock_tree_built 1
@@ -49,10 +50,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/5_2_route_before_repair.rpt
 
 # Cells as the router left them
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set placed [::incr_snapshot]
 
 global_route -start_incremental
 
@@ -112,57 +110,13 @@ repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
-# Legalize only what changed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-
-# Nets of new, resized and moved cells lose their wires and are routed again
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "Route repair: [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets to route again"
-
-global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
-
+# Legalize and route only what changed
+set changed [::incr_legalize $placed]
 set route_args [list -output_drc $reports/5_route_drc_repair.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1]
-detailed_route {*}$route_args
+::incr_reroute $changed $route_args $reports/congestion_route_repair.rpt
 
 # Antennas
-# Each round of diodes needs another pass of the router
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-}
+::incr_antennas $route_args
 
 ::route_extract 5_2_route_repaired
 ::route_report "after repair"

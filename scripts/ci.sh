@@ -7,18 +7,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-verdict() {
-  if [[ $2 -eq 0 ]]; then
-    echo "PASS  $1"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $1 (log: $3)"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/verdict.sh
 
 # Flow in the background, pinned to 8 threads
 make place RUN=ci NUM_CORES=8 > "$out/flow.log" 2>&1 &

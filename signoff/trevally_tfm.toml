@@ -5,13 +5,14 @@ patience = 4
 
 [vars]
 run = "base"
+variant = "base"
 stage = "6_final"
 
 # Flow results
 [files]
 synth = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/1_2_yosys.v"
-odb = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/$stage.odb"
-gds = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/base/6_final.gds"
+odb = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/$variant/$stage.odb"
+gds = "build/flow/$run/results/ihp-sg13g2/trevally_tfm/$variant/6_final.gds"
 
 # Modes, main mode first
 [[mode]]

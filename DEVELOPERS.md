@@ -1,0 +1,36 @@
+# Working on Trevally-TFM
+
+## Locked limits
+
+`signoff/trevally_tfm.limits.toml` is the customer's copy of the specification's limits. It is
+never edited here. When the customer's lock changes, copy its folder over the checkout without
+its pending list and check the copy:
+
+    rsync -rl --exclude pending LOCK_FOLDER/ .
+    signoff run signoff/trevally_tfm.toml --only lock --out build/signoff/lock
+
+A limit that misstates the requirements stays as it is. The miss goes into `signoff/pending`
+with the reason.
+
+## Build folder
+
+`build/` is not committed and can be a link to a larger disk. Each flow stage hashes its
+scripts and its section of `flow/config.mk`. A stage runs again only when that content changes,
+so a checkout laid anew over an old `build/` runs nothing again. Runs repeat exactly at a fixed
+thread count, and every figure in `runs/` was made at `NUM_CORES=8`.
+
+## Stages after routing
+
+| Variant | Made by | From |
+|---|---|---|
+| `base` | `make final` | the RTL |
+| `closure` | `make closure`: `flow/eco.tcl` with `flow/signoff_repair.tcl` at 8.696 ns | `base` |
+| `eco_r1`, `eco_r2`, ... | `make eco`: `flow/eco.tcl` with `eco/roundN.tcl` at 8.333 ns | `closure`, then each round |
+
+Each stage reads sign-off's own extraction of its start (`signoff run --only parasitics`),
+edits, legalizes only what changed, routes only the changed nets and fills again. The flow's
+final report and GDS steps then run in the stage's variant folder. A failed round restarts from
+the last good one.
+
+`make signoff` builds all of them and runs `scripts/signoff_all.sh`, which runs sign-off on the
+closed base and the last round, and the project's own scripts on both.
