@@ -6,6 +6,9 @@ reviewed a second time. Each finding was shown with a concrete failing case. The
 failing case, its severity, the fix now in the design and the test or run that covers it. Rows
 R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
 found while the specification was written, and D6 to D8 faults that the layout runs showed.
+Rows C1 to C5 come from reading the routed base, and RV3-1 to RV3-6 from the review of the
+changed floorplan and clock plan, which was given only the requirements and the changed
+sections of the specification.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -196,9 +199,10 @@ row yet.
        on Metal1 and their NWells 1.66 um apart, and the kit's DRC deck flagged 101 M1.b and 2
        NW.b1 markers at x = 1,808 um on the first routed base.
      - medium
-     - Table 2 stands 2.4 um east of table 1, more than NW.b1's 1.8 um.
-     - ``scripts/check_floorplan.tcl`` (gap of 2.4 um), and sign-off's ``drc`` on the routed
-       base.
+     - Table 2 stood 2.4 um east of table 1, more than NW.b1's 1.8 um. It now stands 100 um east
+       of it (C1).
+     - ``scripts/check_floorplan.tcl`` (the gap between tables 1 and 2), and sign-off's ``drc``
+       on the routed base.
    * - D7
      - The platform's wire parasitics take 2.5 ohm/um on Metal2 and 0.086 fF/um on Metal5,
        where the kit's extraction gives about 0.44 ohm/um and 0.18 fF/um. A net that global
@@ -217,7 +221,99 @@ row yet.
      - medium
      - Split buffers stand beside their driver, in the trunk's channel.
      - ``make report-clock`` in *Routed base with fitted wire parasitics*.
-
+   * - C1
+     - On the routed base of *Routed base with fitted wire parasitics*, 304 sinks behind the
+       interpolator's and the loader's clock gates arrived late, up to 3.041 ns against 3.0 ns,
+       with 0.819 ns of skew at the slow corner. Their gated nets crossed row T in the ds/hs gap,
+       which was full, and the router detoured them. 362 global routes crossed row T in the west
+       strip and 205 in the east strip.
+     - high
+     - Table 2 stands 100 um east of table 1, which gives row T a fourth crossing. Each clock
+       gate with sinks in more than one band gets a copy in each further band, so only enables
+       cross the macro rows. Sign-off's ``equiv`` and ``rtl`` pass on the first database with the
+       copies (the clock tree stage of the new base).
+     - *Closed base with the second crossing of row T*: 229 routes cross between tables 1 and 2
+       and 296 in the west strip, and the routed clk insertion is 2.141 to 2.525 ns with 0.384 ns
+       of skew at slow (``make report-clock``).
+   * - C2
+     - The flow's last report read +0.28 ns on the kit's nominal extraction, and sign-off -0.159
+       ns at maximum RC. The flow's repair after routing never saw sign-off's corners.
+     - high
+     - The closure stage (``flow/eco.tcl`` with ``flow/signoff_repair.tcl``) reads sign-off's own
+       SPEF files of the routed base at the slow and the fast corner and repairs on them. make
+       runs it after ``make final``.
+     - *ECO stage at sign-off's corners, trial on the earlier base*: sign-off read +0.128 ns where
+       the stage estimated +0.140 ns.
+   * - C3
+     - Table 2's read-data pins drove up to 93 fF against the macro's 64 fF, about 600 um of
+       wire to the capture registers in the centre band.
+     - medium
+     - A buf_4 at each of the 192 read-data pins, in the first row below the pin keep-out, held
+       there through global placement (``flow/table_read.tcl``). The table read path has 1.92 ns
+       at 8.333 ns on the placed base.
+     - *Closed base with the second crossing of row T* (sign-off's ``electrical``).
+   * - C4
+     - The worst path of the earlier base, ``u_lane_l0_mc`` fraction to value, lost its time on
+       weak drivers of 105 to 164 fF nets. The fraction registers sit in the centre band below
+       row T, beside the sample buffer's read pins, and the arithmetic in ch0 beside the
+       accumulator's pins, so the path crosses row C by the floorplan's design.
+     - medium
+     - No RTL change. On the new placement the path has 2.57 ns at 8.696 ns with ideal clocks,
+       and sizing the drivers on sign-off's parasitics (C2) gives the time back. Grouping the
+       lane's stages by band was left as the next step if the routed path still missed.
+     - *Closed base with the second crossing of row T*.
+   * - C5
+     - The specification asks for one command that builds every level from a clean checkout
+       and signs it off, and there was none.
+     - medium
+     - ``make signoff`` builds the base, its closure stage and the 120 MHz ECO rounds, then runs
+       ``scripts/signoff_all.sh``: sign-off on both configurations and the project's scan
+       shift, four-state, clock and floorplan scripts, and the frozen-layout script on the ECO.
+     - ``make signoff``
+   * - RV3-1
+     - Review of the changed floorplan: the west strip beside row T (126.7 um) gives about 316
+       usable tracks on Metal2 and Metal4 at the router's shares, against 362 routes that
+       crossed there on the earlier base, and the new crossing lies 1,670 um east of it.
+     - high
+     - None in the floorplan. The earlier count included routes pushed out of the full ds/hs
+       gap, and the new gap takes the crossings of the mc column.
+     - *Closed base with the second crossing of row T*: 296 routes cross in the west strip,
+       global route has no overflow, and the router and sign-off's ``routing`` pass.
+   * - RV3-2
+     - The east strip beside row T shrinks from 192.6 to 94.9 um, about 236 usable tracks.
+     - low
+     - None needed: 75 routes cross there on the new base, against 205 before.
+     - *Closed base with the second crossing of row T*
+   * - RV3-3
+     - Clock insertion worked through by hand for the farthest sink (2,700 um from the ds/hs
+       gap): 2.36 to 2.61 ns at slow with copied gates, 2.53 to 2.79 ns without. Copies move the
+       common point back to the root and add about 0.1 ns of OCV pessimism to a lane's paths
+       between its two bands.
+     - low
+     - None needed. The pessimism is inside sign-off's slack.
+     - ``make report-clock`` on the routed base (2.141 to 2.525 ns, skew 0.384 ns at slow) and
+       sign-off's ``slack``.
+   * - RV3-4
+     - The table read budget used the smallest load of the Liberty table and left out the
+       read-data buffer. The path has about 2.0 ns at 8.333 ns, not 2.3 ns. Without the buffer
+       the pin would break its 64 fF limit.
+     - low
+     - The budget in the specification is corrected and the buffer kept.
+     - ``make report-placed`` (1.92 ns at 8.333 ns on the placed base)
+   * - RV3-5
+     - Sign-off's IR figure feeds every TopMetal1 pin shape along its whole length. A 1,845 um
+       TopMetal1 strap fed from one end alone drops 30 to 40 mV at 125 to 170 mA, over the
+       24 mV limit.
+     - medium
+     - The integration notes ask the chip to cross every TopMetal1 strap with TopMetal2 at most
+       every 500 um. The drop at such points is an estimate; no sign-off IR run has used them.
+     - Open: no run with the chip's supply points.
+   * - RV3-6
+     - The specification gave 11 clock gates in one place and the copies in another, and sized
+       the rows from a core of an earlier netlist.
+     - low
+     - The specification says where the copies are made and gives the built core.
+     - Text only.
 Other checks
 ------------
 

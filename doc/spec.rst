@@ -463,6 +463,23 @@ insertion cap. Logic, flops, SRAM placement, pins, outline and power grid stay a
 RTL is therefore pipelined for 8.333 ns from the start, and the placed base is also reported at
 8.333 ns to show that the ECO can close.
 
+Each round is a script in ``eco/`` that ``flow/eco.tcl`` runs on the previous round's database,
+the first on the closed base. The stage reads sign-off's own extraction of its start database at
+the slow and the fast corner and times it in sign-off's functional mode with clk at 8.333 ns.
+It legalizes only new and resized cells, routes only their nets again, repairs antennas and
+fills. make keeps each round's database in a flow variant of its own (``eco_r1``, ``eco_r2``
+and so on), so a failed round restarts from the last good one.
+
+For the 3% limit an instance is a placed standard cell or SRAM that carries logic. Fillers,
+taps and antenna diodes are not counted, because every round removes and inserts the fill again
+and its antenna repair adds diodes. An instance is added when its name is not in the closed
+base, and moved when its name is there and its origin or orientation differs. A resized cell
+keeps its name and origin, so it counts as neither, and neither does a removed cell. The count
+is taken between the closed base and the last round's database, so it covers all rounds
+together. ``scripts/check_frozen.tcl`` makes it, together with the SRAM placement and the power
+grid below TopMetal1, and sign-off's ``frozen`` check holds the logic, ports, pins, outline and
+the TopMetal1 grid.
+
 Clock tree
 ----------
 
@@ -486,10 +503,18 @@ flops, which are the FIFO write side with its synchronizers and ``u_reset_acq``.
   in the ds/hs gap, with repeaters every 500 um;
 * along each band, a tap at the centre of each zone's sinks (six zones across the core), which
   drives that zone's clock gates and a leaf driver for its other sinks;
-* each clock gate whose sinks lie in two bands moves into a channel that joins both (the west
-  strip, the ds/hs gap, the hs/mc gap except across row T, or the east strip), and a buf_16
-  beside it drives a leaf driver for every band and zone of its sinks;
+* each clock gate stands in the band of most of its sinks, and a gate whose sinks lie in more
+  than one band gets a copy in each further band, on the same clock, enable and test enable;
+  a buf_16 beside each gate or copy drives a leaf driver for each zone of its sinks in that band.
 * ``acq_clk`` gets its own pin buffer on the west edge and taps in the west strip.
+
+A gated clock therefore never crosses a macro row. Only the enable does, as data, and each copy
+takes its clock from its own band's tap. The copies are made by the flow ahead of the tree
+builder, so the RTL and the synthesized netlist keep 11 gates. Which gates get a copy follows
+from placement. On the base nine do: the interpolator's, the loader's and the table staging
+register's on both sides of row T, and the lanes' on both sides of row B or row C, so the routed
+netlist has 20 gate cells. The equivalence check proves a copied gate as an enable, like any
+other.
 
 The tool then builds a tree below each leaf driver only, none wider than about 460 um.
 ``flow/clock_balance.tcl`` splits any clock net of more than 8 loads among buffers beside its
@@ -537,11 +562,11 @@ earlier placement. The die margin is 10.08 um across and 11.34 um upward, a whol
 tracks and of rows, and the core is solved so that the die, not the core, is 3:2. On the base
 netlist the flow prints::
 
-   Core sizing: macros 2087343 um2, cells 503630 um2 with 5237 flops, 626018 um2 placed estimate
-   Core sizing: core 2780.64 x 1844.64 um (5.129 mm2, 52.9% utilization), die 2800.80 x 1867.32 um (1.4999:1)
+   Core sizing: macros 2087343 um2, cells 500439 um2 with 5271 flops, 623104 um2 placed estimate
+   Core sizing: core 2775.36 x 1840.86 um (5.109 mm2, 53.1% utilization), die 2795.52 x 1863.54 um (1.5001:1)
 
-After placement the base has 37,683 cells and 52.9% utilization. The built outline is the one
-above, and the rest of this section uses its figures.
+After placement the base has 37,740 cells (the 192 read-data buffers included) and 53.0%
+utilization. The built outline is the one above, and the rest of this section uses its figures.
 
 Rows
 ~~~~
@@ -572,7 +597,7 @@ three tables form row T across the middle. Every pin edge faces a band of logic.
      - lane-1 sample fetch, register decode, sequencer
      -
    * - row T
-     - table 0, gap, tables 1 and 2 2.4 um apart
+     - table 0, gap, table 1, gap, table 2
      - face south (R0)
    * - lower centre
      - interpolator, lane-0 sample fetch
@@ -609,12 +634,17 @@ both sides.
 Across, the three mode columns take 3 x 685.49 um and two 100 um gaps, 2,256 um in all. The
 remaining 519 um of the 2,775 um width is split 250:325 between the strips, because fusion in the
 east needs more room than the loader in the west. That gives 225.6 um west and 292.8 um east.
-The tables are 2,353 um long together, and row T cannot keep both gaps and the full strips. It
-would need 2,553 um and only 2,256 um lie between the strips. Table 0 therefore ends at the
-ds/hs gap and tables 1 and 2 stand east of it, 2.4 um apart. Abutted, their edge shapes broke
-the kit's Metal1 spacing (M1.b) and NWell spacing (NW.b1) rules, and 2.4 um is more than
-NW.b1's 1.8 um. This leaves 126.7 um of the west strip and 192.6 um of the east strip beside
-row T, and row T can be crossed in the west strip, the ds/hs gap and the east strip.
+The tables are 2,353 um long together, and row T cannot keep both column gaps and the full
+strips. It would need 2,553 um and only 2,256 um lie between the strips. Table 0 therefore ends at
+the ds/hs gap and table 1 starts at the hs column, and table 2 stands 100 um east of table 1. This
+leaves 126.7 um of the west strip and 94.9 um of the east strip beside row T, and row T can be
+crossed in the west strip, the ds/hs gap, the gap between tables 1 and 2 (under the west end of
+the mc column) and the east strip. An earlier floorplan had tables 1 and 2 only 2.4 um apart and
+192.6 um of the east strip beside row T. Its routed base showed the ds/hs gap full and 362 global
+routes crossing row T in the west strip, against 205 in the east strip, and the clock and data
+nets that detoured round row T carried the clock skew and most slew misses (*Routed base with
+fitted wire parasitics*). The gap between tables 1 and 2 is more than the kit's NWell spacing
+(NW.b1, 1.8 um), whose breach at an abutment was found by the DRC deck.
 
 Every macro has a 10 um keep-out on its pin edge, which leaves the router room to reach the
 pins, and 5 um on the other edges. Beside the 2P rows the column gaps carry all vertical wires
@@ -637,9 +667,15 @@ That gap holds about 200 vertical tracks on each of Metal2 and Metal4. The table
 register and the read-slice select have to sit south of row T, near the table pins, so that only
 one 32-bit slice crosses in each direction. Carrying the full 192-bit word both ways would need
 about 440 tracks with the tokens, more than the gap has. The flow does not fence the two; on the
-routed base all 192 staging flops lie in the centre band below row T. Even so, the gap beside row
-T is full once routed, and global route sends nets that cross row T through the west strip
-instead (*Routed base with fitted wire parasitics*).
+routed base all 192 staging flops lie in the centre band below row T. The gap between tables 1
+and 2 takes the crossings of the mc column and of lane 0's sums on their way to fusion, which
+the east strip carried before.
+
+Each table read-data pin drives a buf_4 placed right below the pin, in the first row outside the
+keep-out (``flow/table_read.tcl``). The pin then sees only a few um of wire. The read word is
+captured in the interpolator and the staging register up to about 600 um away, which is 90 fF of
+wire against the macro's 64 fF limit on A_DOUT. The buffers are held in place through global
+placement and then released to detailed placement and repair.
 
 Power grid
 ----------
@@ -679,7 +715,9 @@ Budgets
        so the capturing flop sits at the pins with no logic before it. The worst such path of
        the placed base has 0.69 ns at 8.333 ns with ideal clocks.
    * - Table read to flop
-     - 5.15 ns, 5.41 ns with OCV, leaves about 2.3 ns at 8.333 ns. The placed base has 1.66 ns.
+     - Clock-to-output is 5.15 ns into the smallest load of the Liberty table, 5.4 ns with OCV,
+       and the read-data buffer adds about 0.3 ns. That leaves about 2.0 ns at 8.333 ns. The
+       placed base has 1.92 ns at 8.333 ns with ideal clocks.
    * - SRAM input hold
      - About 0.35 to 0.46 ns at the fast corner and 0.85 to 1.1 ns at the slow corner on address
        and data. Each 2P macro has 54 driven inputs and each table 75, about 870 pins with one or
@@ -687,9 +725,9 @@ Budgets
        for the standard cells, and they are used as they are.
    * - Cells
      - The plan allowed 25,000 to 32,000 logic cells at two lanes. Synthesis gives 32,017,
-       flops (5,237) and the 11 clock gates included. The 4,240 tied pins of the macros and
-       flop resets share 1,027 tie cells, up to eight pins of one instance on each. After
-       placement the base has 37,683 cells. The 900 to 1,700 hold cells come with hold repair
+       flops and the 11 clock gates included. The tied pins of the macros and flop resets share
+       1,028 tie cells, up to eight pins of one instance on each. After placement the base has
+       37,740 cells, and the closed base 41,957 cells other than fillers. The 900 to 1,700 hold cells come with hold repair
        after the clock tree.
    * - Frame
      - 131,072 accumulate and 1,024 drain cycles leave 104 cycles of fill under 132,200.

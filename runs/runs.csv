@@ -34,3 +34,10 @@ route_fitted_rc_as_routed,route,2,8.696,-0.791,-2.105,-0.581,,0,5.109,,,route_fi
 route_fitted_rc,final,2,8.696,0.280,0.000,0.049,,0,5.109,55.1,41859,route_fitted_rc.rst
 view120_fitted_rc,signoff,2,8.333,-0.522,-6.306,0.038,,,5.109,55.1,41859,view120_fitted_rc.rst
 signoff_fitted_rc,signoff,2,8.696,-0.159,-0.532,0.038,,0,5.109,55.1,41859,signoff_fitted_rc.rst
+eco_trial_fitted_rc,signoff,2,8.696,0.128,0.000,0.068,,,5.109,,,eco_trial_fitted_rc.rst
+closed_base_grt,grt,2,8.696,0.357,0.000,0.057,0,,5.109,,,closed_base.rst
+closed_base_routed,final,2,8.696,0.100,0.000,,,0,5.109,55.1,,closed_base.rst
+closed_base_routed_signoff_rc,signoff,2,8.696,-0.105,-0.105,0.030,,,5.109,55.1,,closed_base.rst
+closed_base_attempt1,signoff,2,8.696,-1.358,-7.392,0.076,,,5.109,,,closed_base.rst
+closed_base_attempt2,signoff,2,8.696,0.099,0.000,0.064,,,5.109,,,closed_base.rst
+closed_base,signoff,2,8.696,0.224,0.000,0.062,,,5.109,55.1,41957,closed_base.rst

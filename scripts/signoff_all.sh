@@ -26,6 +26,10 @@ for level in "${levels[@]}"; do
 done
 
 # Own scripts, one database at a time
+TFM_CHECK_DB=$variants/base/3_place.odb TFM_REQUIRE_CHAINS=1 openroad -no_init -exit -threads 2 \
+  scripts/check_floorplan.tcl > "$out/floorplan_placed.log" 2>&1
+verdict "floorplan and scan targets on the placed database" $? "$out/floorplan_placed.log"
+
 for level in "${levels[@]}"; do
   case $level in
     base) routed=$variants/closure/6_final.odb ;;
@@ -41,9 +45,9 @@ for level in "${levels[@]}"; do
   make report-clock RUN="$run" CLOCK_DB="$routed" > "$out/clock_$level.log" 2>&1
   verdict "$level: clock insertion and skew at every corner" $? "$out/clock_$level.log"
 
-  TFM_CHECK_DB=$routed TFM_REQUIRE_CHAINS=1 openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl \
-    > "$out/floorplan_$level.log" 2>&1
-  verdict "$level: floorplan and scan targets" $? "$out/floorplan_$level.log"
+  TFM_CHECK_DB=$routed TFM_CHECK_ROUTED=1 TFM_REQUIRE_CHAINS=1 openroad -no_init -exit -threads 2 \
+    scripts/check_floorplan.tcl > "$out/floorplan_$level.log" 2>&1
+  verdict "$level: floorplan and scan targets on the routed database" $? "$out/floorplan_$level.log"
 
   if [[ $level == eco ]]; then
     TFM_FROZEN_START=$variants/closure/6_final.odb TFM_FROZEN_FINAL=$routed \

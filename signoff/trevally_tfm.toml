@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 run = "base"
-variant = "base"
+variant = "closure"
 stage = "6_final"
 
 # Flow results

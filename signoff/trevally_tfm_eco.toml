@@ -94,9 +94,9 @@ layers = ["TopVia1", "TopMetal1"]
 figure = "period_ns"
 max = 8.333
 
-# Instances added or moved, at most 3% of the base's 41,501 (41,486 standard cells and 15 SRAMs,
-# without fillers and antenna diodes, as the check counts them)
+# Instances added or moved, at most 3% of the closed base's 41,386 (41,371 standard cells and 15
+# SRAMs, without fillers and antenna diodes, as the check counts them)
 [[goal]]
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 1245
+max = 1241
