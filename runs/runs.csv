@@ -40,4 +40,7 @@ closed_base_routed,final,2,8.696,0.100,0.000,,,0,5.109,55.1,,closed_base.rst
 closed_base_routed_signoff_rc,signoff,2,8.696,-0.105,-0.105,0.030,,,5.109,55.1,,closed_base.rst
 closed_base_attempt1,signoff,2,8.696,-1.358,-7.392,0.076,,,5.109,,,closed_base.rst
 closed_base_attempt2,signoff,2,8.696,0.099,0.000,0.064,,,5.109,,,closed_base.rst
-closed_base,signoff,2,8.696,0.224,0.000,0.062,,,5.109,55.1,41957,closed_base.rst
+closed_base,signoff,2,8.696,0.224,0.000,0.062,,0,5.109,55.1,41957,closed_base.rst
+eco_r1_start,signoff,2,8.333,-0.139,-1.997,0.062,,,5.109,55.1,41957,eco_round1.rst
+eco_r1,signoff,2,8.333,0.028,0.000,0.081,,,5.109,55.1,41965,eco_round1.rst
+signoff_closed_base,signoff,2,8.696,0.224,0.000,0.062,,0,5.109,55.1,41957,signoff_closed_base.rst
