@@ -2,125 +2,358 @@ Trevally-TFM integration notes
 ==============================
 
 Trevally-TFM is delivered as one flat hard block, ``trevally_tfm``, placed between the
-acquisition front end and the host interface. It contains its 15 SRAM macros, a power grid up to
-TopMetal1 and the clock trees. The core is 2,775.36 x 1,840.86 um, with a margin of 10.08 um
-on the west and east sides and 11.34 um on the north and south, so the die is 2,795.52 x
-1,863.54 um (3:2 within 0.01%). The flow sizes the core from the synthesized netlist of the
-frozen RTL, and the LEF view (``make views``) gives the exact outline. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
+acquisition front end and the host interface. It contains its 15 SRAM macros, its clock trees
+and a power grid up to TopMetal1. The die is 2,795.52 x 1,863.54 um and the core 2,775.36 x
+1,840.86 um, with a margin of 10.08 um on the west and east sides and 11.34 um on the north and
+south. Ports, registers and stream formats are specified in *Trevally-TFM interface*.
 
-Two databases are to be released. The base closes at 115 MHz, and the 120 MHz database is derived from
-it by timing ECO rounds that keep its pins, outline and power grid. The chip floorplan therefore
-does not change between them.
+Two databases are released. The base closes at 115 MHz and is released as it stands. The 120 MHz
+database is derived from the routed base by timing ECO rounds that keep its pins, outline and
+power grid, so the chip floorplan and supply connection do not change between them. Clock
+insertion and port timing do change, and each database comes with its own views.
+
+Unless a figure says otherwise, the figures below are those of the closed base of run
+closed_base and of its sign-off, run signoff_closed_base, which gave SIGNOFF PASS (*Sign-off of
+the closed base*).
 
 Views
 -----
 
+``make views`` writes the views of each database into a folder of its own under
+``build/views``, and ``scripts/write_views.sh`` does the same for any one routed database. The
+views are never committed. Each folder also holds ``manifest.txt``, which names the database
+(with its checksum), the sign-off run whose extraction the views carry, and the mode and corner
+of every file.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 44 14 26
 
    * - View
-     - Contents
+     - File
+     - Mode
+     - Corner
    * - GDS
-     - full layout of the block, SRAMs included
+     - ``trevally_tfm.gds``, the whole layout with the SRAMs
+     - all
+     - all
    * - LEF abstract
-     - outline, pins, and obstructions on Metal1 to TopMetal1
-   * - Liberty timing model
-     - one per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C)
+     - ``trevally_tfm.lef``
+     - all
+     - all
    * - Netlist
-     - Verilog of the routed block, scan chains stitched
+     - ``trevally_tfm.v``, the routed netlist with the scan chains stitched
+     - all
+     - all
    * - SPEF
-     - parasitics of the routed block, per corner
+     - ``trevally_tfm_slow_1p08V_125C.spef``
+     - all
+     - slow, maximum RC
+   * - SPEF
+     - ``trevally_tfm_typ_1p20V_25C.spef``
+     - all
+     - typical
+   * - SPEF
+     - ``trevally_tfm_fast_1p32V_m40C.spef``
+     - all
+     - fast, minimum RC
    * - SDC
-     - one file per mode, func and scan_shift
+     - ``trevally_tfm_func.sdc``, ``trevally_tfm_scan_shift.sdc``
+     - one each
+     - all
+   * - Liberty
+     - ``trevally_tfm_func_slow_1p08V_125C.lib``, ``trevally_tfm_scan_shift_slow_1p08V_125C.lib``
+     - one each
+     - slow, 1.08 V, 125 C
+   * - Liberty
+     - ``trevally_tfm_func_typ_1p20V_25C.lib``, ``trevally_tfm_scan_shift_typ_1p20V_25C.lib``
+     - one each
+     - typical, 1.2 V, 25 C
+   * - Liberty
+     - ``trevally_tfm_func_fast_1p32V_m40C.lib``, ``trevally_tfm_scan_shift_fast_1p32V_m40C.lib``
+     - one each
+     - fast, 1.32 V, -40 C (SRAMs at -55 C)
 
-The views are built by make from a clean checkout and the installed tools, and they are never
-committed. ``make final`` builds the GDS, the routed netlist and the SPEF of the base, and
-``make views`` copies them with the SDC, the LEF abstract and a Liberty timing model per corner
-into ``build/views/base``. Each Liberty model is written in a session of its own, because with
-several corners loaded the fast model took the slow corner's clock-to-output. The models still
-count the SDC's sg13g2_buf_2 port driver into their arcs. Figures that rest on the SRAM abstract
-and Liberty models are estimates. Note that
-the SRAM fast models are characterized at -55 C while the standard cells' fast corner is -40 C,
-and the fast corner uses them as they are.
+The SPEF files are sign-off's own extraction of exactly that database, with the kit's OpenRCX
+rules. The views take it, and do not extract again, so that the chip times the block on the
+parasitics it was signed off with. The script refuses a sign-off folder whose run read another
+database. The three files come from one extraction. Their capacitance unit (the ``*C_UNIT``
+line) is 1.12 pF at the slow corner, 1 pF at typical and 0.88 pF at fast, and the resistance is
+the same in all three.
+
+The SDC files are the block's constraints for each mode as signed off, with the test pins held
+by case analysis, written out in full by OpenSTA so that they need nothing else. They keep the
+sg13g2_buf_2 driver and the 20 fF load at every port.
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own, with
+only its corner's cell and SRAM Liberty and its corner's SPEF loaded. With several corners in
+one session the fast model took the slow corner's clock-to-output. The models are written from
+the mode's SDC with ``set_driving_cell`` and ``set_load`` taken out, because the tool counts an
+input driver into every arc. Their arcs therefore hold neither the port drivers nor the port
+loads, and the chip's own drivers and loads take their place. Note also these points:
+
+* ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no OCV. The chip applies
+  its own derate to them (the block was signed off with 5% early and late).
+* A clock-to-output arc is the latest path to that output at its corner, and the fast model is
+  the one for hold at the chip. On ``out_tvalid`` the earliest and latest paths are equal
+  without OCV. An output fed by paths of different length would read late for hold by their
+  difference.
+* The clock pins carry the block's insertion delay as minimum and maximum clock tree paths, and
+  the clock-to-output arcs include it. The chip must be timed with propagated clocks. With an
+  ideal clock OpenSTA takes the clock tree path back out of the arc, and ``out_tvalid`` then
+  reads about 0.8 ns at the slow corner instead of 3.45 ns.
+* Figures at the fast corner rest on the kit's fast SRAM Liberty, which is characterized at
+  -55 C, against -40 C for the standard cells. The kit has no SRAM model at -40 C.
+
+Each model is read back in OpenSTA with the SDC's 20 fF load, and its clock-to-output on
+``out_tvalid`` must agree with the routed database at the same corner within 1% or 10 ps. The
+views of closed_base, with the extraction of signoff_closed_base, gave these rising-edge
+figures in func mode (scan_shift agrees to 0.1 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Model read back
+     - Database, no OCV
+     - Database, 5% OCV
+   * - slow
+     - 3.768 ns
+     - 3.769 ns
+     - 3.957 ns
+   * - typical
+     - 2.336 ns
+     - 2.337 ns
+     - 2.454 ns
+   * - fast (SRAMs at -55 C)
+     - 1.537 ns
+     - 1.537 ns
+     - 1.614 ns
+
+The check fails, as it should, on the models that the flow's own abstract step writes from its
+final SDC. Those keep that SDC's port driver and load, and they came out 0.16 to 0.18 ns late at
+every corner.
 
 Pins and layers
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 12 48 40
 
    * - Side
      - Ports
      - Layer and position
    * - north
-     - ``reg_*``, ``clk``, ``rst_n``
-     - Metal4, in the ds/hs column gap, ``clk`` in its middle
+     - ``clk``, ``rst_n``, ``reg_*``
+     - Metal4, x = 923 to 1,005 um, in the ds/hs column gap
    * - west
-     - ``acq_*``, ``acq_clk``, ``acq_rst_n``
-     - Metal3, centred on the table row
+     - ``acq_clk``, ``acq_rst_n``, ``acq_*``
+     - Metal3, y = 885 to 972 um, beside the table row
    * - east
      - ``out_*``
-     - Metal3, centred on the table row
+     - Metal3, y = 907 to 950 um, beside the table row
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - Metal4, in the ds/hs column gap
+     - Metal4, x = 953 to 989 um, in the ds/hs column gap
 
-Signals use Metal1 to Metal5 inside the block, and the abstract blocks those layers over it. The
-supply pins are the vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch across the whole
-block, with a VDD and a VSS strap in each pitch. Inside the block the Metal1 rails go straight up
-to these straps, and Metal5 is used for supply only over the SRAMs. The block puts nothing on TopMetal2. The chip's
-TopMetal2 grid runs over the block and connects down to the TopMetal1 straps.
+Signals use Metal1 to Metal5 inside the block. The abstract obstructs Metal1 to TopMetal1 over
+the whole block apart from the pins, and the block has nothing on TopMetal2, which belongs to the
+chip.
+
+Supply connection
+-----------------
+
+The block's VDD and VSS pins are its vertical TopMetal1 straps, 38 for each net, 2.2 um wide and
+1,841.7 um long (y = 11.12 to 1,852.83 um), at a pitch of 75.6 um. The first VSS strap is at
+x = 22.58 um and the first VDD strap at x = 60.38 um. The SRAMs' VDD! and VDDARRAY! are both on
+VDD. Inside the block the Metal1 rails go straight up to these straps, and Metal5 carries supply
+only over the SRAMs.
+
+The chip joins the straps from TopMetal2. Every TopMetal2 strap of the chip's grid that crosses
+the block must be connected, with a TopVia2 array, to each TopMetal1 strap of its own net that it
+crosses. In OpenROAD this is a macro grid with ``add_pdn_connect`` between TopMetal1 and
+TopMetal2. A connection at the block's edges alone is not enough, as the figures below show.
+
+Sign-off's static IR analysis fed each net over all of its TopMetal1 pin shapes, because the
+block's sign-off configuration names no supply points, so the whole length of every strap was
+taken to be at the supply. At 157.0 mW at the typical corner (the testbench's workload run), the
+block's own drop is 0.135% (1.62 mV) on VDD and 0.127% (1.53 mV) on VSS (signoff_closed_base). The
+specification's limit of 2% per rail is shared out between the levels, because their drops add.
+The chip's pads, its grid, the TopVia2 arrays and the drop along the block's straps between
+TopMetal2 crossings must therefore stay within 1.86% (22.4 mV) on VDD and 1.87% (22.5 mV) on VSS.
+
+The drop along a strap depends on how often TopMetal2 crosses it. The block draws 130.8 mA per
+rail, about 3.4 mA per strap if the current is spread evenly, which it is not over the SRAMs, so
+these are estimates. TopMetal1 has 0.021 ohm per square, which gives 9.5 mohm per um of strap and
+17.6 ohm over its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - TopMetal2 connection to each strap
+     - Drop along the strap
+   * - at one end only
+     - 30 mV (2.5%), over the whole budget
+   * - at both ends
+     - 7.6 mV (0.63%)
+   * - at least every 500 um
+     - 0.6 mV (0.05%)
+   * - at least every 200 um
+     - 0.1 mV (0.01%)
 
 Clocks
 ------
 
-``clk`` runs at 115 MHz in the base and 120 MHz in the release. ``acq_clk`` runs at 50 MHz and
-is asynchronous to ``clk``, and all crossings between them are inside the block. In scan shift
-both run at 20 MHz.
+``clk`` runs at 115 MHz (8.696 ns) in the base and at 120 MHz (8.333 ns) in the ECO database.
+``acq_clk`` runs at 50 MHz (20 ns) and is asynchronous to ``clk``, and every crossing between them
+is inside the block. In scan shift both run at 20 MHz (50 ns).
 
-The ``clk`` tree must keep the insertion delay from the ``clk`` pin at most 3.0 ns at every flop
-and SRAM clock pin, with skew within 0.6 ns. This lets the host interface, which sits on the same
-chip tree, balance to the block. The Liberty views include the insertion delay in their port
-timing (``make views``, one corner a session).
+The host interface sits on the same chip tree as ``clk``, so the chip's tree must balance the
+host's registers with the block's. The block's port budgets count from the mean clock arrival at
+its registers, so the host's launch and capture clocks should arrive at about that mean. The
+specification caps the insertion delay at 3.0 ns at every flop and SRAM clock pin, with skew
+within 0.6 ns, and both databases meet both at every corner.
 
-The block's port timing assumes an input and output delay outside it of 9.0 ns on the
-acquisition stream, 50% of the ``clk`` period on the register port and 40% on the output stream.
-The scan ports have a budget of 20% of the 50 ns shift period in scan shift only. In functional
-operation ``scan_in`` is assumed static and ``scan_out`` is only bounded inside the block.
-Inputs are assumed to be driven like sg13g2_buf_2, and outputs to see 20 fF. The chip must meet
-its side of these budgets.
+These are the figures of ``make report-clock``, which uses the flow's extraction, the
+sg13g2_buf_2 port driver and 5% OCV. The sinks' range is of the late arrivals, and the mean is
+over every sink of the midpoint between its early and late arrival. The Liberty views carry the
+same tree as minimum and maximum clock tree paths on the clock pins.
+
+.. list-table:: Clock insertion from the clock pin, closed base (run closed_base)
+   :header-rows: 1
+   :widths: 22 26 14 24 14
+
+   * - Corner
+     - ``clk`` sinks
+     - ``clk`` mean
+     - ``acq_clk`` sinks
+     - ``acq_clk`` mean
+   * - slow
+     - 2.136 to 2.529 ns
+     - 2.211 ns
+     - 0.987 to 1.187 ns
+     - 1.078 ns
+   * - typical
+     - 1.397 to 1.696 ns
+     - 1.455 ns
+     - 0.646 to 0.776 ns
+     - 0.702 ns
+   * - fast (SRAMs at -55 C)
+     - 0.961 to 1.212 ns
+     - 1.018 ns
+     - 0.448 to 0.538 ns
+     - 0.485 ns
+
+The ECO rounds may resize clock buffers within the 3.0 ns cap. Round 1 resized none, and the
+120 MHz database differs from the base by at most 1 ps:
+
+.. list-table:: Clock insertion from the clock pin, 120 MHz database (run eco_r1)
+   :header-rows: 1
+   :widths: 22 26 14 24 14
+
+   * - Corner
+     - ``clk`` sinks
+     - ``clk`` mean
+     - ``acq_clk`` sinks
+     - ``acq_clk`` mean
+   * - slow
+     - 2.135 to 2.528 ns
+     - 2.210 ns
+     - 0.987 to 1.187 ns
+     - 1.078 ns
+   * - typical
+     - 1.397 to 1.696 ns
+     - 1.455 ns
+     - 0.646 to 0.776 ns
+     - 0.702 ns
+   * - fast (SRAMs at -55 C)
+     - 0.960 to 1.212 ns
+     - 1.018 ns
+     - 0.448 to 0.538 ns
+     - 0.485 ns
+
+Port budgets
+------------
+
+The budgets below are the time outside the block, from the mean clock arrival at the block's
+registers. The minimum delays are 0 in every case, so an input must hold until that mean arrival
+and an output changes no earlier than it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 12 38
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input or output delay, maximum
+   * - ``acq_tdata``, ``acq_tvalid``, ``acq_tlast``, ``acq_tuser`` (in)
+     - func
+     - ``acq_clk``
+     - 9.0 ns
+   * - ``acq_tready`` (out)
+     - func
+     - ``acq_clk``
+     - 9.0 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
+     - func
+     - ``clk``
+     - 50% of the period (4.348 ns at 115 MHz, 4.167 ns at 120 MHz)
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq`` (out)
+     - func
+     - ``clk``
+     - 50% of the period
+   * - ``out_tready`` (in)
+     - func
+     - ``clk``
+     - 40% of the period (3.478 ns at 115 MHz, 3.333 ns at 120 MHz)
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast`` (out)
+     - func
+     - ``clk``
+     - 40% of the period
+   * - every data and scan port
+     - scan_shift
+     - ``clk``, or ``acq_clk`` for the ``acq_*`` ports and chain 8
+     - 10 ns (20% of 50 ns)
+
+For example, at the slow corner of the base a ``reg_wdata`` bit must be valid at the pin
+4.348 ns after the mean arrival of about 2.356 ns, which is about 6.704 ns after the ``clk`` edge
+at the pin.
+
+The reset ports have no budget. Their paths inside the block are bounded to 8.0 ns, without
+clock latency and without a hold check, in both modes. In func mode ``scan_in`` must be held
+static, and ``scan_out`` is bounded to 8.0 ns from the last flop of its chain. The budgets were
+signed off with an sg13g2_buf_2 driving every input, clocks included, and 20 fF on every output.
 
 Resets
 ------
 
-``rst_n`` and ``acq_rst_n`` are asynchronous and active low, and each is synchronized inside the
-block. They need no order between them. ``clk`` must run while ``rst_n`` is low, and each reset
-should be held low for at least 4 cycles of its clock. The core leaves reset at most 5 ``clk``
-edges after ``rst_n`` rises. A core reset keeps the delay tables, and the host needs to reload
-only the registers.
+``rst_n`` and ``acq_rst_n`` are asynchronous and active low, and each is released through a
+two-flop synchronizer in its own domain, so the chip may release them at any time and in any
+order. Each must be held low for at least 4 cycles of its own clock, and ``clk`` must run while
+``rst_n`` is low. The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises.
+``acq_tready`` rises within 16 ``acq_clk`` cycles after the later of the two resets rises,
+provided both clocks run.
 
-Scan
-----
+While the core is in reset, ``reg_ack``, ``reg_irq``, ``out_tvalid`` and ``acq_tready`` are low.
+A core reset keeps the delay tables, so the host needs to reload only the registers. What each
+reset does alone is specified in *Trevally-TFM interface*, section Resets.
+
+Scan and test pins
+------------------
 
 ``test_mode`` and ``scan_en`` are both held high during scan shift and both low in functional
-operation. There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on
-``clk`` and chain 8 on ``acq_clk``, so the tester must clock both pins. On the placed base the
-longest chain has 586 flops, which sets the shift length. While ``test_mode`` is
-high the reset ports reach the flops directly, and ``rst_n`` and ``acq_rst_n`` must be held high
-during the shift. The clock gates open while ``scan_en`` is high. The chain order is in the delivered
-netlist.
+operation. Every flop is a scan flop in one of nine chains, ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 7 shift on ``clk`` and chain 8 (the 551 ``acq_clk`` flops) on ``acq_clk``, so the
+tester must clock both pins. The chains hold 551 to 590 flops (closed_base), and the longest
+sets the shift length. The chain order is in the delivered netlist.
 
-Power
------
-
-The block's static IR drop is held to 2% of the supply on each rail, 24 mV at 1.2 V, measured
-from its TopMetal1 pins. The specification shares the IR-drop limit out between the levels of
-the hierarchy, because their drops add. The chip grid's drop to those pins therefore comes on
-top, and the chip budget must leave room for the block's 2%. At the typical corner the block
-draws about 150 to 200 mW, most of it in the SRAMs, which is 125 to 170 mA per rail. These are
-estimates until the power analysis of the routed block.
+While ``test_mode`` is high the reset ports reach the flops directly, so ``rst_n`` and
+``acq_rst_n`` must be held high through the shift. The clock gates are open while ``scan_en`` is
+high. Only shift is constrained among the test modes, and no capture mode is timed.
 
 Frame tagging
 -------------

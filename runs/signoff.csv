@@ -13,3 +13,18 @@ trevally_tfm,setup_slack_ns,0.223654
 trevally_tfm,synth_cells,41807
 trevally_tfm,timed_endpoints,32480
 trevally_tfm,wire_length_um,2.90213e+06
+trevally_tfm_eco,bench_frame_cycles,132114
+trevally_tfm_eco,cell_area_um2,728351
+trevally_tfm_eco,cells_added_or_moved,11
+trevally_tfm_eco,core_area_um2,5.10905e+06
+trevally_tfm_eco,die_area_um2,5.20956e+06
+trevally_tfm_eco,excepted_endpoints,10215
+trevally_tfm_eco,exceptions,18
+trevally_tfm_eco,hold_slack_ns,0.08125
+trevally_tfm_eco,max_delays_ns,8
+trevally_tfm_eco,period_ns,8.333
+trevally_tfm_eco,power_mw,163.708
+trevally_tfm_eco,setup_slack_ns,0.028341
+trevally_tfm_eco,synth_cells,41807
+trevally_tfm_eco,timed_endpoints,32480
+trevally_tfm_eco,wire_length_um,2.90214e+06

@@ -6,51 +6,57 @@ A-scans of a 16-element full-matrix capture on a 64-bit acquisition stream and f
 32 x 32-pixel images of the weld zone (direct shear, half-skip and shear-to-longitudinal mode
 conversion) by delay-and-sum with bilinearly interpolated delays. The three images are scaled,
 fused and checked for crack-tip signatures, and leave as one 32-bit beat per pixel. The block has
-15 SRAM macros and about 32,000 logic cells. It is to close at 115 MHz in the base and to reach 120 MHz
-by timing ECO rounds on the routed base.
+15 SRAM macros and about 32,000 logic cells. The base closes at 115 MHz, and a timing ECO on the
+routed base takes it to 120 MHz.
 
-![Routed base, run route_fitted_rc](runs/route_fitted_rc.png)
+![Closed base, run closed_base](runs/closed_base.png)
 
 The design is described in `doc/spec.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, registers and every ordering rule), `doc/integration.rst` and
-`doc/design_review.rst`. Run records are in `runs/`.
+`doc/design_review.rst`. Run records are in `runs/`, and `DEVELOPERS.md` describes the build.
 
 ## Targets and results
 
-The figures come from commit 26963ff (RTL of 93eeed5, RTL freeze below): the routed base of
-run `route_fitted_rc`, built from an empty folder by `make final`, and its sign-off
-`signoff_fitted_rc`. Runs are named as in `runs/runs.csv`, each with its record in `runs/`.
-"Sign-off" figures are the `signoff` command's own, with its own extraction (maximum RC at the
-slow corner); "flow" figures are the flow's, on the kit's nominal extraction.
+The figures come from commit 1f37df0 (RTL of 93eeed5, RTL freeze below). The closed base
+(run `closed_base`) was built from an empty folder by `make closure`, and the 120 MHz database
+(run `eco_r1`) by `make eco` from it. "Sign-off" figures are the `signoff` command's own, with
+its own extraction (maximum RC at the slow corner, minimum RC at the fast one). Runs are named
+as in `runs/runs.csv`, each with its record in `runs/`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Frame period, sustained streaming | at most 132,200 clk cycles | 132,114 cycles | bench `test=workload` |
-| Pixel lanes | 1 or 2 (planned 2) | 2 | `synth_lanes` |
-| Logic cells | about 31,000 (ceiling 62,000) | 32,017 logic cells in synthesis; 41,807 mapped with ABC buffers and ties; 41,859 placed cells other than fillers once routed | `synth_lanes`, `signoff_fitted_rc`, `route_fitted_rc` |
-| Setup at 115 MHz, routed | no negative slack | sign-off -0.159 ns on 4 endpoints (0.53 ns in all); flow +0.28 ns | `signoff_fitted_rc`, `route_fitted_rc` |
-| Hold, routed | no negative slack | sign-off +0.038 ns; removal, recovery and output hold met | `signoff_fitted_rc` |
-| Setup at 120 MHz, routed | reported for the ECO | -0.522 ns, 57 of 11,417 endpoints; their worst paths touch 0.9% of the cells | `view120_fitted_rc` |
-| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.222 to 3.041 ns, skew 0.819 ns at slow; skew 0.742 ns at typical, 0.670 ns at fast; acq_clk within 0.25 ns | `route_fitted_rc` (`make report-clock`) |
-| Utilization and outline | 53%, 3:2 | 53.0% placed (55.1% routed); die 2,795.52 x 1,863.54 um (1.5001) | `route_fitted_rc` (`scripts/check_floorplan.tcl`) |
-| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | `route_fitted_rc` (`scripts/check_floorplan.tcl`) |
-| Fusion latency | first beat at most 7 cycles after the last accumulate write | 6 cycles (RTL assertion, unit test) | `tests/unit/tfm_fusion_tb.sv` |
-| Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 590 flops; the shift simulation passes on the routed netlist | `route_fitted_rc` (`scripts/scan_shift_sim.sh`) |
-| Start-up | no unknown control output after reset | passes on the routed netlist | `route_fitted_rc` (`scripts/fourstate_sim.sh`) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 37 slew and 21 capacitance misses at slow (u_table_2 A_DOUT up to 93 fF against 64 fF) | `signoff_fitted_rc` |
-| Static IR drop | at most 2% per rail | 0.16% (1.9 mV) on VDD, fed over every TopMetal1 pin shape | `signoff_fitted_rc` |
-| Power, typical corner | estimate 150 to 200 mW | 156.9 mW on the workload run | `signoff_fitted_rc` |
-| Routing, antennas, DRC and LVS | clean | router and antennas clean; the kit's DRC deck clean (density not checked); LVS clean with the SRAMs as black boxes | `signoff_fitted_rc` |
+| Target | Specification | Closed base, 115 MHz | 120 MHz database | Runs |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `signoff_closed_base`, `signoff_eco_r1` |
+| Frame period, sustained streaming | at most 132,200 clk cycles | 132,114 cycles | the same bench at 8.333 ns | bench `test=workload` |
+| Setup, routed | no negative slack | +0.224 ns | +0.028 ns | `closed_base`, `eco_r1` |
+| Hold, routed | no negative slack | +0.062 ns | +0.081 ns | `closed_base`, `eco_r1` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | `closed_base`, `eco_r1` |
+| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.136 to 2.529 ns, skew 0.393 ns at slow (0.299 typical, 0.251 fast) | clk 2.135 to 2.528 ns, skew 0.393 ns at slow | `closed_base`, `eco_r1` (`make report-clock`) |
+| ECO change | at most 3% of the base's instances added or moved | | 8 added and 3 moved of 41,386 | `eco_r1` (`scripts/check_frozen.tcl`) |
+| Frozen logic, pins, outline, SRAMs, grid | unchanged by the ECO | | sign-off's `frozen` and the project's script pass | `eco_r1` |
+| Logic cells | about 31,000 (ceiling 62,000) | 32,017 logic cells in synthesis; 41,957 cells other than fillers once routed | 41,965 | `synth_lanes`, `closed_base` |
+| Utilization and outline | 53%, 3:2 | 53.0% placed (55.1% routed); die 2,795.52 x 1,863.54 um (1.5001) | unchanged | `closed_base` (`scripts/check_floorplan.tcl`) |
+| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | all pass | `closed_base`, `eco_r1` |
+| Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 590 flops; the shift simulation passes | passes | `closed_base`, `eco_r1` (`scripts/scan_shift_sim.sh`) |
+| Start-up | no unknown control output after reset | passes on the routed netlist | passes | `scripts/fourstate_sim.sh` |
+| Fusion latency | first beat at most 7 cycles after the last accumulate write | 6 cycles (RTL assertion, unit test) | | `tests/unit/tfm_fusion_tb.sv` |
+| Static IR drop | at most 2% per rail | 0.135% (1.62 mV) on VDD, every TopMetal1 pin shape a supply | 0.141% (1.69 mV) on VDD | `signoff_closed_base`, `signoff_eco_r1` |
+| Power, typical corner | estimate 150 to 200 mW | 157.0 mW on the workload run | 163.7 mW on the workload run at 8.333 ns | `signoff_closed_base`, `signoff_eco_r1` |
+| Routing, antennas, DRC and LVS | clean | router, antennas, DRC (density not checked) and LVS clean | the same | `signoff_closed_base`, `signoff_eco_r1` |
 
 ## Status
 
-Nothing is signed off: `signoff run signoff/trevally_tfm.toml` has not given SIGNOFF PASS. Its
-last full run on the base gave SIGNOFF OPEN: 27 checks passed and slack and electrical are
-open (run record *Sign-off of the routed base*). Each known miss stands in `signoff/pending` with its figure.
+Both databases are signed off on their own: the closed base gave SIGNOFF PASS under
+`signoff/trevally_tfm.toml` (run record *Sign-off of the closed base*) and the 120 MHz database
+under `signoff/trevally_tfm_eco.toml` (*Sign-off of the 120 MHz database*), each in a run of its
+own, and the project's scripts pass on both. `signoff/pending` is empty. Release 1.0 is not
+made yet: it needs one `make signoff` from an empty build folder in which both configurations
+pass, and that run has not been made. The base was built from an empty folder by make, and the
+closure stage and round 1 ran by make on it, but the two sign-off runs and the project's
+scripts were started by hand.
 
-RTL freeze: the RTL is frozen at commit 93eeed5. The routed runs above were synthesized from it,
-and sign-off's `rtl` and `equiv` checks hold the routed netlist to it. From here an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 93eeed5. Both databases were synthesized from it, and
+sign-off's `rtl` and `equiv` checks hold the routed netlists to it. The ECO changed no RTL, so
+`eco/` holds no patch.
 
 Closed:
 - Specification, interface, integration notes and the review table (`doc/`); every review row
@@ -59,41 +65,43 @@ Closed:
 - Full RTL at two pixel lanes, with unit tests for every unit (`rtl/`, `tests/unit/`).
 - The top-level testbench: nine runs, all passing, with 100% line and branch coverage and the
   mutant bars met (sign-off's `bench`, `coverage` and `mutants`, all in CI).
-- Constraints for `func` and `scan_shift`; the whole ORFS flow with the project's hooks, built by
-  `make final` from an empty folder, each stage run again only when its inputs' content changes.
-- The designed floorplan, scan replacement and stitching by location, and the floorplan and scan
-  check (in CI on the placed database).
-- The designed clock trunk (`flow/clock_trunk.tcl`): root in the ds/hs gap beside row T, spines
-  in the bands, vertical wires only in the gaps and strips, trees balanced by delay.
-- Wire parasitics fitted to the kit's extraction (`flow/set_rc.tcl`, `scripts/fit_layer_rc.py`),
-  repair on the extracted routed wires and antenna repair after detailed routing
-  (`flow/route_repair.tcl`).
-- The project's own checks on the routed database: scan shift, four-state start-up, floorplan
-  targets, and clock insertion and skew. Each was seen to fail on a bad input
-  (run records *Scan shift simulation*, *Four-state start-up simulation*, *Floorplan check on a
-  flipped macro* and *Designed clock trunk and repair on the routed wires*).
-- Hand-off views (`make views`): LEF, GDS, netlist, SDC and a Liberty view per corner, each corner
-  written in a session of its own.
+- Constraints for `func` and `scan_shift`; the ORFS flow with the project's hooks, each stage run
+  again only when its inputs' content changes.
+- The floorplan with four crossings of row T, scan replacement and stitching by location, and the
+  floorplan and scan check (in CI on the placed database).
+- The designed clock trunk (`flow/clock_trunk.tcl`) with a copy of each clock gate in every band
+  of its sinks, so that no gated clock crosses a macro row.
+- A buffer at every table read-data pin (`flow/table_read.tcl`).
+- The closure stage (`make closure`): repair on sign-off's own extraction at its corners, with
+  stronger drivers on routed nets in place of buffers on estimated ones (`flow/eco.tcl`,
+  `flow/signoff_repair.tcl`, `flow/drivers.tcl`).
+- The 120 MHz ECO (`make eco`): round 1 in `eco/round1.tcl`, its own sign-off configuration
+  (`signoff/trevally_tfm_eco.toml`, with its `[frozen]` table) and the frozen-layout script
+  (`scripts/check_frozen.tcl`), seen to fail on a moved SRAM, a missing Metal5 strap and too many
+  moved cells.
+- `make signoff`: builds both databases and runs sign-off on both configurations and the
+  project's scripts on both, with one verdict (`scripts/signoff_all.sh`).
+- Hand-off view scripts (`make views`, `scripts/write_views.sh`): GDS, LEF, netlist, SPEF at each
+  corner, SDC for each mode, and a Liberty model for each mode and corner, each written in a
+  session of its own from an SDC without `set_driving_cell`.
 
 Open:
-- Setup at 115 MHz: -0.159 ns on 4 endpoints at the slow corner (sign-off), and the slew and
-  capacitance misses above. The ECO stage on the routed database that should clear them is not
-  written yet (`signoff/pending`).
-- Clock insertion and skew: the project's clock report fails (3.041 ns against 3.0 ns, skew
-  0.819 ns against 0.6 ns at slow). The late sinks are the gated trees whose wires cross row T
-  in the ds/hs gap, which the router detours because that crossing is full: 877 global routes
-  use the west strip beside row T instead. Giving Metal2 its tracks back in the column gaps
-  changed that by less than 1%, so the fix is in the floorplan (a second
-  crossing of row T), not in the router's settings (run record *Routed base with fitted wire parasitics*).
-- The 120 MHz timing ECO and its own sign-off configuration.
+- Release 1.0: one `make signoff` run from an empty build folder, with both configurations
+  giving SIGNOFF PASS and the project's scripts passing, is not made yet.
+- The views of the 120 MHz database (`make views-eco`) are not built yet; those of the closed
+  base are, and each Liberty model agrees with the database within 1 ps (`make views-base`).
+- The static IR figures take every TopMetal1 pin shape as a supply point, because the chip's
+  supply points are not known here. A strap fed from one end only would drop about 30 mV, so
+  the integration notes ask for a TopMetal2 connection to each strap at least every 500 um
+  (review row RV3-5).
 - Metal5 straps over the standard cells were dropped from the power grid, because the grid
-  generator could not connect the Metal1 rails between them (run record *Floorplan and placement of the base at 8.696 ns*); the rails
-  go straight to the TopMetal1 straps. The drop was analysed only with every TopMetal1 pin shape
-  as a supply point, because the chip's supply points are not known here.
-- The Liberty views count the SDC's sg13g2_buf_2 port driver into their arcs; views from an SDC
-  without set_driving_cell are not written yet.
+  generator could not connect the Metal1 rails between them (run record *Floorplan and
+  placement of the base at 8.696 ns*). The rails go straight to the TopMetal1 straps.
+- The 120 MHz database has 0.028 ns of setup margin at the slow corner.
 - Three mutants survive that no test at the ports can show, because their effect is always
   overwritten before it is used (`doc/design_review.rst`, section on mutants).
+- The report procedures of `flow/route_repair.tcl` and `flow/eco.tcl` repeat each other, because
+  changing the route stage's script would make the base route again.
 - Flat timing across a hierarchy does not apply, because the block is flat: there is no
   partition whose views would need to be timed together with a top.
 
@@ -106,14 +114,16 @@ Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function group (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. About 2 hours from an empty folder at 8 threads |
-| `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss |
-| `make views` | hand-off views of the routed base in `build/views/base`: LEF, GDS, netlist, SDC and Liberty at slow, typical and fast |
-| `scripts/fourstate_sim.sh`, `scripts/scan_shift_sim.sh` | four-state start-up simulation of the netlist, shift through every scan chain |
-| `signoff run signoff/trevally_tfm.toml` | the full sign-off of the base (about 70 minutes at `-j 8`, most of it the kit's DRC deck) |
-| `python3 scripts/fit_layer_rc.py DEF SPEF` | fits wire parasitics per layer to a routed DEF and its extraction, for `flow/set_rc.tcl` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. About 100 minutes from an empty folder at 8 threads |
+| `make closure` | the base's closure stage at sign-off's corners, about 40 minutes after `make final` |
+| `make eco` | the 120 MHz ECO rounds in order, from the closed base, about 20 minutes a round |
+| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 75 minutes, most of it the kit's DRC deck) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make views` | hand-off views of both databases in `build/views`, after `make signoff` |
+| `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss (`CLOCK_DB=` names the database) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `signoff run signoff/trevally_tfm.toml --record` | the full sign-off, which also writes `runs/signoff.csv` (generated by the command: the figures that later runs are held to) |
+| `scripts/fourstate_sim.sh`, `scripts/scan_shift_sim.sh` | four-state start-up simulation of a netlist, shift through every scan chain of a database |
+| `signoff run signoff/trevally_tfm.toml`, `signoff run signoff/trevally_tfm_eco.toml` | the full sign-off of the closed base and of the 120 MHz database; `--record` also writes `runs/signoff.csv` (generated by the command: the figures that later runs are held to) |
+| `python3 scripts/fit_layer_rc.py DEF SPEF` | fits wire parasitics per layer to a routed DEF and its extraction, for `flow/set_rc.tcl` |
 | `tb/run.sh` | the top-level testbench under Verilator, every run of `design.json` |
 | `tests/unit/run.sh MODULE` | one unit testbench |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
