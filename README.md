@@ -81,15 +81,15 @@ Closed:
   moved cells.
 - `make signoff`: builds both databases and runs sign-off on both configurations and the
   project's scripts on both, with one verdict (`scripts/signoff_all.sh`).
-- Hand-off view scripts (`make views`, `scripts/write_views.sh`): GDS, LEF, netlist, SPEF at each
-  corner, SDC for each mode, and a Liberty model for each mode and corner, each written in a
-  session of its own from an SDC without `set_driving_cell`.
+- Hand-off views of both databases (`make views`, `scripts/write_views.sh`): GDS, LEF, netlist,
+  SPEF at each corner, SDC for each mode, and a Liberty model for each mode and corner, each
+  written in a session of its own from an SDC without `set_driving_cell`. Built by make from both
+  signed databases; every model's clock-to-output agrees with its database within 1 ps. The chip
+  top's model and abstract are those of the 120 MHz database (`build/views/eco_120mhz`).
 
 Open:
 - Release 1.0: one `make signoff` run from an empty build folder, with both configurations
   giving SIGNOFF PASS and the project's scripts passing, is not made yet.
-- The views of the 120 MHz database (`make views-eco`) are not built yet; those of the closed
-  base are, and each Liberty model agrees with the database within 1 ps (`make views-base`).
 - The static IR figures take every TopMetal1 pin shape as a supply point, because the chip's
   supply points are not known here. A strap fed from one end only would drop about 30 mV, so
   the integration notes ask for a TopMetal2 connection to each strap at least every 500 um
