@@ -6,9 +6,9 @@ reviewed a second time. Each finding was shown with a concrete failing case. The
 failing case, its severity, the fix now in the design and the test or run that covers it. Rows
 R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 to D5 are faults
 found while the specification was written, and D6 to D8 faults that the layout runs showed.
-Rows C1 to C5 come from reading the routed base, and RV3-1 to RV3-6 from the review of the
-changed floorplan and clock plan, which was given only the requirements and the changed
-sections of the specification.
+Rows C1 to C5 come from reading the routed base, RV3-1 to RV3-6 from the review of the changed
+floorplan and clock plan, which was given only the requirements and the changed sections of the
+specification, and E1 to E3 from the closure stage and the 120 MHz ECO.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -314,6 +314,30 @@ row yet.
      - low
      - The specification says where the copies are made and gives the built core.
      - Text only.
+   * - E1
+     - Repair on a routed database with repair_design split the fanout of long nets and placed
+       buf_1 buffers on their Steiner trees. The router took those nets round the macro rows,
+       and sign-off read -1.358 ns and up to 400 fF on the new buffers.
+     - high
+     - The ECO stages keep routed nets on their routes. A net within 10% of its slew or
+       capacitance limit gets an x8 driver or a buf_8 beside its driver
+       (``flow/drivers.tcl``), and setup is repaired by sizing and pin swaps alone.
+     - *Closed base with the second crossing of row T* (three attempts), *120 MHz ECO round 1*
+   * - E2
+     - The floorplan check stopped with ``Invalid method`` on a routed database, because the
+       database's wires give no shape list in Tcl, so its signal-layer item never ran there.
+     - medium
+     - Signal wires are read from the DEF that the flow writes beside the database, and the
+       check fails when that DEF is missing.
+     - *Closed base with the second crossing of row T* (fails on a DEF with one wire moved to
+       TopMetal1)
+   * - E3
+     - The 53% utilization target holds the placed design, and a routed database always reads
+       about two points more (55.1%), so the check failed on every routed database.
+     - low
+     - On a routed database (``TFM_CHECK_ROUTED=1``) the check reports the figure, and
+       ``make signoff`` judges the target on the placed database.
+     - ``scripts/signoff_all.sh``
 Other checks
 ------------
 
