@@ -8,7 +8,8 @@ R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 
 found while the specification was written, and D6 to D8 faults that the layout runs showed.
 Rows C1 to C5 come from reading the routed base, RV3-1 to RV3-6 from the review of the changed
 floorplan and clock plan, which was given only the requirements and the changed sections of the
-specification, and E1 to E3 from the closure stage and the 120 MHz ECO.
+specification, E1 to E3 from the closure stage and the 120 MHz ECO, and E4 from a probe of both
+GDS files.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -338,6 +339,16 @@ row yet.
      - On a routed database (``TFM_CHECK_ROUTED=1``) the check reports the figure, and
        ``make signoff`` judges the target on the placed database.
      - ``scripts/signoff_all.sh``
+   * - E4
+     - A copy of the kit's antenna deck that counts a diode only where it joins the partial net
+       at that level finds 11 gates inside the 2P SRAMs, at inputs such as ``A_CLK`` of
+       ``u_sbuf_l1_hs`` and ``B_ADDR[2]`` of ``u_acc_l0_mc``, with cumulative ratios of 201 to
+       253 against 200, in both databases. Sign-off's ``antenna`` check and the router read the
+       LEF's antenna areas and pass them.
+     - medium
+     - None yet. An antenna diode beside each of these SRAM inputs, by a routed ECO step in both
+       databases, is the fix that the probe points to.
+     - Open: *Stricter antenna probe of both GDS files* (the probe only).
 Other checks
 ------------
 

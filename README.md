@@ -98,6 +98,10 @@ Open:
   generator could not connect the Metal1 rails between them (run record *Floorplan and
   placement of the base at 8.696 ns*). The rails go straight to the TopMetal1 straps.
 - The 120 MHz database has 0.028 ns of setup margin at the slow corner.
+- A stricter copy of the kit's antenna deck, which counts a diode only where it joins the partial
+  net at that level, finds 11 gates inside the 2P SRAMs with cumulative ratios of 201 to 253
+  against 200 (two above 220) in both GDS files, where sign-off's `antenna` check passes. No
+  diode was added yet (run record *Stricter antenna probe of both GDS files*, review row E4).
 - Three mutants survive that no test at the ports can show, because their effect is always
   overwritten before it is used (`doc/design_review.rst`, section on mutants).
 - The report procedures of `flow/route_repair.tcl` and `flow/eco.tcl` repeat each other, because
