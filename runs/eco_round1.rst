@@ -90,3 +90,7 @@ Project scripts on the round's database
 
 The setup margin of 0.028 ns is small. A second round was not needed for sign-off, and none was
 run.
+
+The routed database after the round (``scripts/layout_image.tcl``):
+
+.. image:: eco_r1.png

@@ -9,7 +9,7 @@ fused and checked for crack-tip signatures, and leave as one 32-bit beat per pix
 15 SRAM macros and about 32,000 logic cells. The base closes at 115 MHz, and a timing ECO on the
 routed base takes it to 120 MHz.
 
-![Closed base, run closed_base](runs/closed_base.png)
+![120 MHz database, run eco_r1](runs/eco_r1.png)
 
 The design is described in `doc/spec.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, registers and every ordering rule), `doc/integration.rst` and
