@@ -455,6 +455,45 @@ module tfm_delay_interp_bench #(
     end
   endtask
 
+  // Outputs at their reset values while idle_check is set
+  bit idle_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (idle_check && (prefetch_ready || table_en || table_we || table_addr != '0 || cfg_table_rdata != '0
+                       || tok_valid || tok_pixel != '0 || tok_ds != '0 || tok_hs != '0 || tok_mc != '0
+                       || tok_half || tok_first || tok_last)) begin
+      $display("FAIL: lanes %0d, an output left its reset value in cycle %0d after a reset", PIXEL_LANES, cycle);
+      errors++;
+    end
+  end
+
+  // Reset in the middle of a slot, asserted and released just after rising edges and held
+  // for two of them, as the core reset synchronizer gives it. Table reads and tokens are in
+  // flight, and every output must stay at its reset value until the next request.
+  task automatic reset_in_slot(int pair, int offset);
+    int start;
+    request_prefetch(pair);
+    wait_prefetch(pair);
+    start = cycle;
+    start_slot(pair, 1'b1);
+    @(negedge clk);
+    end_slot_start();
+    wait_cycle(start + offset);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    idle_check = 1'b1;
+    expected.delete();
+    lane_reads.delete();
+    window_start = -1;
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (16) @(negedge clk);
+    idle_check = 1'b0;
+  endtask
+
   // Slots exactly SLOT cycles apart, the next prefetch requested a few cycles into each
   task automatic run_back_to_back(int pairs [], bit first_half);
     int  start;
@@ -536,6 +575,16 @@ module tfm_delay_interp_bench #(
     pairs = new [BACK_TO_BACK / 2] (pairs);
     pairs[BACK_TO_BACK / 2 - 1] = 255;
     run_back_to_back(pairs, 1'b1);
+    repeat (SLOT + 40) @(negedge clk);
+
+    // Resets at four neighbouring points of the read walk, then a clean restart
+    for (int offset = 40; offset < 44; offset++) begin
+      reset_in_slot($urandom_range(0, 254), offset);
+    end
+    pairs = new [2];
+    pairs[0] = 0;
+    pairs[1] = $urandom_range(1, 254);
+    run_back_to_back(pairs, 1'b0);
 
     repeat (SLOT + 40) @(negedge clk);
     if (expected.size() != 0) begin
