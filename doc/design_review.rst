@@ -361,21 +361,52 @@ base (*Routed base with fitted wire parasitics*).
 Test weaknesses
 ---------------
 
-The last mutant run left three survivors that no test at the ports can show, because the changed
-logic never alters a value that is used.
+Sign-off's ``mutants`` check passes, with 28 of 30 mutants caught and one proved equivalent,
+and 19 of 20 caught in control logic. It leaves three survivors, all in the interpolator. We
+looked for a sequence at the block's ports that lets any of them change an output, around core
+reset, acquisition reset, CTRL.ABORT, mid-frame tuser and tlast errors, table reads and writes
+and back-pressure, at any phase against ``slot_start``, and found none. Each changes only a
+value that is overwritten before it is used, so the top-level testbench has no run that kills
+them. Instead each was proved with SymbiYosys on the interpolator against a mutated copy of it,
+under the rules that its neighbours keep where the proof needs them. These proof files were run
+from a scratch folder and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 22 38 40
 
    * - Mutant
-     - Why it survives
-   * - ``u_interp`` ``tag_word[10]`` stuck at 0 in the leg-0 compare
-     - The extra load of ``kept_tx`` and ``kept_rx`` on a leg-2 read is always overwritten by the
-       next leg-0 read of the same node before anything uses it.
+     - Why no port sequence shows it
+     - What was run
+   * - ``u_interp`` ``tag_word[10]`` stuck at 0 in the leg-0 compare of ``kept_rx``
+     - The mutant also loads ``kept_rx`` on a leg-2 read. ``kept_rx`` is read only by a leg-1
+       read, and in both read streams every leg-1 read lands directly after a leg-0 read of the
+       same stream, which loads the same value in both versions.
+     - That leg order, proved for every input sequence of the unit (PDR, unbounded). A miter of
+       the unit against the mutant, with the clock gate taken as a clock enable and the leg
+       order assumed, proved by k-induction at depth 2. A product of the unit with the mutant's
+       ``kept_rx``, with the clock-gate cell modelled as the kit's latch and a free
+       asynchronous reset, proved by PDR. The mutant is equivalent at the unit's ports too, so
+       no unit test can kill it.
    * - ``u_interp.tag_valid`` without reset
-     - A stale bit after reset only writes zeros into node registers that already hold zeros and
-       reloads a table word that every reader overwrites.
+     - The reset synchronizer holds ``rst_core_n`` low for at least two edges, so at most one
+       stale bit is left. It writes zeros into registers that hold zero and reloads
+       ``table_word``, which the register port reads only after its own table read has loaded
+       it again.
+     - A miter that compares ``cfg_table_rdata`` only where ``tfm_regs`` samples it, with the
+       clock gate taken as a clock enable, proved by k-induction at depth 2. It assumes two
+       properties of the unit, both proved by PDR: the leg order above, and that staging node 0
+       of lane 0 is written after a reset before the pixel walk uses it. Without the masking
+       the miter fails, as it should. The proof covers resets that span a clock edge. A reset
+       pulse that falls between two edges reaches the unit only through the ``test_mode``
+       bypass, and that case was not proved. The unit testbench kills this mutant with a
+       two-edge reset in mid-slot.
    * - ``slot_start`` inverted in ``u_interp.pending_half``
-     - ``slot_half`` changes only on the ``slot_start`` edge, and ``pending_half`` is sampled
-       seven cycles later, so both versions load the same value.
+     - The sequencer changes ``slot_half`` only on the edge that raises ``slot_start`` and
+       starts slots at least 512 cycles apart. ``pending_half`` is read seven cycles after
+       ``slot_start``, when both versions hold the same value.
+     - Both rules, proved on ``tfm_sequencer`` for every input sequence (PDR, unbounded). A
+       product of the unit with the mutant's ``pending_half`` under those rules, with the
+       clock-gate latch and a free asynchronous reset, proved by PDR. Without the rules it
+       fails, as it should. The unit testbench kills this mutant, because it changes
+       ``slot_half`` in the cycle after ``slot_start``.

@@ -102,8 +102,11 @@ Open:
   net at that level, finds 11 gates inside the 2P SRAMs with cumulative ratios of 201 to 253
   against 200 (two above 220) in both GDS files, where sign-off's `antenna` check passes. No
   diode was added yet (run record *Stricter antenna probe of both GDS files*, review row E4).
-- Three mutants survive that no test at the ports can show, because their effect is always
-  overwritten before it is used (`doc/design_review.rst`, section on mutants).
+- Three mutants in the interpolator survive sign-off's `mutants` check, because what they change
+  is always overwritten before it is used, so no sequence at the ports shows them. Each was
+  proved equivalent at the unit with SymbiYosys instead, one of them only for resets that span a
+  clock edge, and the unit testbench kills two of them (*Trevally-TFM design review*, section
+  *Test weaknesses*).
 - The report procedures of `flow/route_repair.tcl` and `flow/eco.tcl` repeat each other, because
   changing the route stage's script would make the base route again.
 - Flat timing across a hierarchy does not apply, because the block is flat: there is no
