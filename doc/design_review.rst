@@ -349,6 +349,7 @@ row yet.
      - None yet. An antenna diode beside each of these SRAM inputs, by a routed ECO step in both
        databases, is the fix that the probe points to.
      - Open: *Stricter antenna probe of both GDS files* (the probe only).
+
 Other checks
 ------------
 

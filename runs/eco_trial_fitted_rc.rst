@@ -1,5 +1,5 @@
 ECO stage at sign-off's corners, trial on the earlier base, run eco_trial_fitted_rc
-==================================================================================
+===================================================================================
 
 The routed base of *Routed base with fitted wire parasitics* missed setup by 0.159 ns in
 sign-off while the flow's last report read +0.28 ns. The flow's repair after routing reads a
