@@ -173,7 +173,7 @@ image-placed: $(RESULTS)/3_place.odb
 
 # Sign-off
 # Builds every database from what is committed, then runs signoff on each configuration and the
-# project's own scripts, and prints one verdict. SIGNOFF_ARGS passes --record or --release.
+# project's own scripts, and prints one verdict. SIGNOFF_ARGS passes --record or --release, never both.
 .PHONY: signoff
 signoff: closure eco
 	ECO_LAST=$(ECO_LAST) bash scripts/signoff_all.sh base eco

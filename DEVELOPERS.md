@@ -34,3 +34,9 @@ the last good one.
 
 `make signoff` builds all of them and runs `scripts/signoff_all.sh`, which runs sign-off on the
 closed base and the last round, and the project's own scripts on both.
+
+`SIGNOFF_ARGS` passes one of `--record` and `--release` to both sign-off runs. They cannot be
+combined, because a release compares its figures with the record that an earlier run wrote:
+
+    make signoff SIGNOFF_ARGS=--record     # writes runs/signoff.csv
+    make signoff SIGNOFF_ARGS=--release    # a release, held to that record

@@ -124,7 +124,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. About 100 minutes from an empty folder at 8 threads |
 | `make closure` | the base's closure stage at sign-off's corners, about 40 minutes after `make final` |
 | `make eco` | the 120 MHz ECO rounds in order, from the closed base, about 20 minutes a round |
-| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 75 minutes, most of it the kit's DRC deck) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 75 minutes, most of it the kit's DRC deck) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes on (not both, because a release is held to the record) |
 | `make views` | hand-off views of both databases in `build/views`, after `make signoff` |
 | `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss (`CLOCK_DB=` names the database) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
