@@ -8,8 +8,8 @@ R1 to R8 come from the first review and RV2-1 to RV2-5 from the second. Rows D1 
 found while the specification was written, and D6 to D8 faults that the layout runs showed.
 Rows C1 to C5 come from reading the routed base, RV3-1 to RV3-6 from the review of the changed
 floorplan and clock plan, which was given only the requirements and the changed sections of the
-specification, E1 to E3 from the closure stage and the 120 MHz ECO, and E4 from a probe of both
-GDS files.
+specification, E1 to E3 from the closure stage and the 120 MHz ECO, E4 from a probe of both
+GDS files and E5 from the release.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -270,7 +270,7 @@ row yet.
      - ``make signoff`` builds the base, its closure stage and the 120 MHz ECO rounds, then runs
        ``scripts/signoff_all.sh``: sign-off on both configurations and the project's scan
        shift, four-state, clock and floorplan scripts, and the frozen-layout script on the ECO.
-     - ``make signoff``
+     - *Release 1.0*: one ``make signoff`` from an empty folder, both configurations pass.
    * - RV3-1
      - Review of the changed floorplan: the west strip beside row T (126.7 um) gives about 316
        usable tracks on Metal2 and Metal4 at the router's shares, against 362 routes that
@@ -338,7 +338,7 @@ row yet.
      - low
      - On a routed database (``TFM_CHECK_ROUTED=1``) the check reports the figure, and
        ``make signoff`` judges the target on the placed database.
-     - ``scripts/signoff_all.sh``
+     - ``scripts/signoff_all.sh`` in *Release 1.0* (53.0% placed).
    * - E4
      - A copy of the kit's antenna deck that counts a diode only where it joins the partial net
        at that level finds 11 gates inside the 2P SRAMs, at inputs such as ``A_CLK`` of
@@ -349,6 +349,14 @@ row yet.
      - None yet. An antenna diode beside each of these SRAM inputs, by a routed ECO step in both
        databases, is the fix that the probe points to.
      - Open: *Stricter antenna probe of both GDS files* (the probe only).
+   * - E5
+     - The first release attempt passed ``--release`` and ``--record`` together. Sign-off
+       refused both runs (``CI and releases compare figures with the record``) after every
+       stage had been built from the empty folder.
+     - low
+     - ``SIGNOFF_ARGS`` takes one of the two. A release is held to the record that the first
+       full runs wrote, and the README and ``DEVELOPERS.md`` say so.
+     - *Release 1.0* (the first attempt and the release run).
 
 Other checks
 ------------

@@ -45,3 +45,6 @@ eco_r1_start,signoff,2,8.333,-0.139,-1.997,0.062,,,5.109,55.1,41957,eco_round1.r
 eco_r1,signoff,2,8.333,0.028,0.000,0.081,,,5.109,55.1,41965,eco_round1.rst
 signoff_closed_base,signoff,2,8.696,0.224,0.000,0.062,,0,5.109,55.1,41957,signoff_closed_base.rst
 signoff_eco_r1,signoff,2,8.333,0.028,0.000,0.081,,0,5.109,55.1,41965,signoff_eco_r1.rst
+release_1_0_first,signoff refused,2,,,,,,,,,,release_1_0.rst
+release_1_0_base,signoff,2,8.696,0.224,0.000,0.062,,0,5.109,55.1,41957,release_1_0.rst
+release_1_0_eco,signoff,2,8.333,0.028,0.000,0.081,,0,5.109,55.1,41965,release_1_0.rst
