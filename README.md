@@ -17,42 +17,44 @@ The design is described in `doc/spec.rst` (the specification with floorplan and 
 
 ## Targets and results
 
-The figures come from commit 1f37df0 (RTL of 93eeed5, RTL freeze below). The closed base
-(run `closed_base`) was built from an empty folder by `make closure`, and the 120 MHz database
-(run `eco_r1`) by `make eco` from it. "Sign-off" figures are the `signoff` command's own, with
-its own extraction (maximum RC at the slow corner, minimum RC at the fast one). Runs are named
-as in `runs/runs.csv`, each with its record in `runs/`.
+The figures come from release 1.0 (run `release_1_0`, rows `release_1_0_base` and
+`release_1_0_eco` of `runs/runs.csv`), one `make signoff
+SIGNOFF_ARGS=--release` in a clone of commit 95a28d1 with an empty build folder (RTL of 93eeed5,
+RTL freeze below). It built the closed base (`closed_base`) and the 120 MHz database (`eco_r1`)
+again and gave the same figures as their first full sign-off runs (`signoff_closed_base`,
+`signoff_eco_r1`, from commit 1f37df0), to which the release is held. "Sign-off" figures are the
+`signoff` command's own, with its own extraction (maximum RC at the slow corner, minimum RC at
+the fast one). Runs are named as in `runs/runs.csv`, each with its record in `runs/`.
 
 | Target | Specification | Closed base, 115 MHz | 120 MHz database | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `signoff_closed_base`, `signoff_eco_r1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | SIGNOFF PASS with `--release`, 31 checks | `release_1_0` (first: `signoff_closed_base`, `signoff_eco_r1`) |
 | Frame period, sustained streaming | at most 132,200 clk cycles | 132,114 cycles | the same bench at 8.333 ns | bench `test=workload` |
-| Setup, routed | no negative slack | +0.224 ns | +0.028 ns | `closed_base`, `eco_r1` |
-| Hold, routed | no negative slack | +0.062 ns | +0.081 ns | `closed_base`, `eco_r1` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | `closed_base`, `eco_r1` |
-| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.136 to 2.529 ns, skew 0.393 ns at slow (0.299 typical, 0.251 fast) | clk 2.135 to 2.528 ns, skew 0.393 ns at slow | `closed_base`, `eco_r1` (`make report-clock`) |
-| ECO change | at most 3% of the base's instances added or moved | | 8 added and 3 moved of 41,386 | `eco_r1` (`scripts/check_frozen.tcl`) |
-| Frozen logic, pins, outline, SRAMs, grid | unchanged by the ECO | | sign-off's `frozen` and the project's script pass | `eco_r1` |
+| Setup, routed | no negative slack | +0.224 ns | +0.028 ns | `closed_base`, `eco_r1`, `release_1_0` |
+| Hold, routed | no negative slack | +0.062 ns | +0.081 ns | `closed_base`, `eco_r1`, `release_1_0` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | `closed_base`, `eco_r1`, `release_1_0` |
+| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.136 to 2.529 ns, skew 0.393 ns at slow (0.299 typical, 0.251 fast) | clk 2.135 to 2.528 ns, skew 0.393 ns at slow | `closed_base`, `eco_r1` (`make report-clock`), `release_1_0` |
+| ECO change | at most 3% of the base's instances added or moved | | 8 added and 3 moved of 41,386 | `eco_r1` (`scripts/check_frozen.tcl`), `release_1_0` |
+| Frozen logic, pins, outline, SRAMs, grid | unchanged by the ECO | | sign-off's `frozen` and the project's script pass | `eco_r1`, `release_1_0` |
 | Logic cells | about 31,000 (ceiling 62,000) | 32,017 logic cells in synthesis; 41,957 cells other than fillers once routed | 41,965 | `synth_lanes`, `closed_base` |
-| Utilization and outline | 53%, 3:2 | 53.0% placed (55.1% routed); die 2,795.52 x 1,863.54 um (1.5001) | unchanged | `closed_base` (`scripts/check_floorplan.tcl`) |
-| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | all pass | `closed_base`, `eco_r1` |
-| Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 590 flops; the shift simulation passes | passes | `closed_base`, `eco_r1` (`scripts/scan_shift_sim.sh`) |
-| Start-up | no unknown control output after reset | passes on the routed netlist | passes | `scripts/fourstate_sim.sh` |
+| Utilization and outline | 53%, 3:2 | 53.0% placed (55.1% routed); die 2,795.52 x 1,863.54 um (1.5001) | unchanged | `closed_base` (`scripts/check_floorplan.tcl`), `release_1_0` |
+| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | all pass | `closed_base`, `eco_r1`, `release_1_0` |
+| Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 590 flops; the shift simulation passes | passes | `closed_base`, `eco_r1` (`scripts/scan_shift_sim.sh`), `release_1_0` |
+| Start-up | no unknown control output after reset | passes on the routed netlist | passes | `scripts/fourstate_sim.sh`, `release_1_0` |
 | Fusion latency | first beat at most 7 cycles after the last accumulate write | 6 cycles (RTL assertion, unit test) | | `tests/unit/tfm_fusion_tb.sv` |
-| Static IR drop | at most 2% per rail | 0.135% (1.62 mV) on VDD, every TopMetal1 pin shape a supply | 0.141% (1.69 mV) on VDD | `signoff_closed_base`, `signoff_eco_r1` |
-| Power, typical corner | estimate 150 to 200 mW | 157.0 mW on the workload run | 163.7 mW on the workload run at 8.333 ns | `signoff_closed_base`, `signoff_eco_r1` |
-| Routing, antennas, DRC and LVS | clean | router, antennas, DRC (density not checked) and LVS clean | the same | `signoff_closed_base`, `signoff_eco_r1` |
+| Static IR drop | at most 2% per rail | 0.135% (1.62 mV) on VDD, every TopMetal1 pin shape a supply | 0.141% (1.69 mV) on VDD | `signoff_closed_base`, `signoff_eco_r1`, `release_1_0` |
+| Power, typical corner | estimate 150 to 200 mW | 157.0 mW on the workload run | 163.7 mW on the workload run at 8.333 ns | `signoff_closed_base`, `signoff_eco_r1`, `release_1_0` |
+| Routing, antennas, DRC and LVS | clean | router, antennas, DRC and LVS clean; DRC without density, and the kit's extra rules only in the first run, since a release of this size leaves them out | the same | `release_1_0`, `signoff_closed_base`, `signoff_eco_r1` |
 
 ## Status
 
-Both databases are signed off on their own: the closed base gave SIGNOFF PASS under
-`signoff/trevally_tfm.toml` (run record *Sign-off of the closed base*) and the 120 MHz database
-under `signoff/trevally_tfm_eco.toml` (*Sign-off of the 120 MHz database*), each in a run of its
-own, and the project's scripts pass on both. `signoff/pending` is empty. Release 1.0 is not
-made yet: it needs one `make signoff` from an empty build folder in which both configurations
-pass, and that run has not been made. The base was built from an empty folder by make, and the
-closure stage and round 1 ran by make on it, but the two sign-off runs and the project's
-scripts were started by hand.
+Release 1.0 is commit 95a28d1. One `make signoff SIGNOFF_ARGS=--release` in a clone of it, with
+an empty build folder, built both databases and gave SIGNOFF PASS under
+`signoff/trevally_tfm.toml` (the closed base, 115 MHz) and under `signoff/trevally_tfm_eco.toml`
+(the 120 MHz database), and the project's scan shift, four-state, clock, floorplan and
+frozen-layout scripts passed on both (run record *Release 1.0*). Both databases are signed off.
+`signoff/pending` is empty. The chip top's views are those of the 120 MHz database. Later
+commits change only documents and run records.
 
 RTL freeze: the RTL is frozen at commit 93eeed5. Both databases were synthesized from it, and
 sign-off's `rtl` and `equiv` checks hold the routed netlists to it. The ECO changed no RTL, so
@@ -84,12 +86,11 @@ Closed:
 - Hand-off views of both databases (`make views`, `scripts/write_views.sh`): GDS, LEF, netlist,
   SPEF at each corner, SDC for each mode, and a Liberty model for each mode and corner, each
   written in a session of its own from an SDC without `set_driving_cell`. Built by make from both
-  signed databases; every model's clock-to-output agrees with its database within 1 ps. The chip
-  top's model and abstract are those of the 120 MHz database (`build/views/eco_120mhz`).
+  signed databases, last in a fresh clone after its release sign-off (*Release 1.0*). Every
+  model's clock-to-output agrees with its database within 1 ps. The chip top's model and
+  abstract are those of the 120 MHz database (`build/views/eco_120mhz`).
 
 Open:
-- Release 1.0: one `make signoff` run from an empty build folder, with both configurations
-  giving SIGNOFF PASS and the project's scripts passing, is not made yet.
 - The static IR figures take every TopMetal1 pin shape as a supply point, because the chip's
   supply points are not known here. A strap fed from one end only would drop about 30 mV, so
   the integration notes ask for a TopMetal2 connection to each strap at least every 500 um
@@ -124,7 +125,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. About 100 minutes from an empty folder at 8 threads |
 | `make closure` | the base's closure stage at sign-off's corners, about 40 minutes after `make final` |
 | `make eco` | the 120 MHz ECO rounds in order, from the closed base, about 20 minutes a round |
-| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 75 minutes, most of it the kit's DRC deck) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes on (not both, because a release is held to the record) |
+| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 80 minutes, most of it the kit's DRC deck, or 40 to 50 with `--release`, which leaves out the deck's extra rules) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes on (not both, because a release is held to the record) |
 | `make views` | hand-off views of both databases in `build/views`, after `make signoff` |
 | `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss (`CLOCK_DB=` names the database) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
