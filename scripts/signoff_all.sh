@@ -25,6 +25,17 @@ for level in "${levels[@]}"; do
   pids[$level]=$!
 done
 
+# Stricter antenna check of each GDS, one thread each
+declare -A antenna_pids
+for level in "${levels[@]}"; do
+  case $level in
+    base) gds=$variants/closure/6_final.gds ;;
+    eco) gds=$variants/$eco_last/6_final.gds ;;
+  esac
+  bash scripts/antenna_strict.sh "$gds" "build/antenna/$level" > "$out/antenna_$level.log" 2>&1 &
+  antenna_pids[$level]=$!
+done
+
 # Own scripts, one database at a time
 TFM_CHECK_DB=$variants/base/3_place.odb TFM_REQUIRE_CHAINS=1 openroad -no_init -exit -threads 2 \
   scripts/check_floorplan.tcl > "$out/floorplan_placed.log" 2>&1
@@ -54,6 +65,11 @@ for level in "${levels[@]}"; do
       openroad -no_init -exit -threads 2 scripts/check_frozen.tcl > "$out/frozen_$level.log" 2>&1
     verdict "$level: SRAM placement, grid and change count against the base" $? "$out/frozen_$level.log"
   fi
+done
+
+for level in "${levels[@]}"; do
+  wait "${antenna_pids[$level]}"
+  verdict "$level: stricter antenna check of the GDS" $? "$out/antenna_$level.log"
 done
 
 for level in "${levels[@]}"; do
