@@ -1,5 +1,6 @@
 # Sign-off configuration of the 115 MHz base
-include = "signoff/trevally_tfm.limits.toml"
+# The supply points are the chip's TopMetal2 crossings, written by make supply-points
+include = ["signoff/trevally_tfm.limits.toml", "signoff/supply_points.toml"]
 design = "design.json"
 patience = 4
 
@@ -71,3 +72,9 @@ scheme = "other"
 from = ["rst_n", "acq_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, where both reset ports are held inactive"
+
+# Static IR drop within the block's share of the specification's 2% per rail, since the chip's
+# drop down to the crossings adds to it
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5

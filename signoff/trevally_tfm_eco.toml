@@ -1,5 +1,6 @@
 # Sign-off configuration of the 120 MHz timing ECO
-include = "signoff/trevally_tfm.limits.toml"
+# The supply points are the chip's TopMetal2 crossings, written by make supply-points
+include = ["signoff/trevally_tfm.limits.toml", "signoff/supply_points.toml"]
 # design.json with clk at 8.333 ns, written by make (build/eco/design.json)
 design = "build/eco/design.json"
 patience = 4
@@ -100,3 +101,9 @@ max = 8.333
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 1241
+
+# Static IR drop within the block's share of the specification's 2% per rail, since the chip's
+# drop down to the crossings adds to it
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
