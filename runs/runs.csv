@@ -48,3 +48,7 @@ signoff_eco_r1,signoff,2,8.333,0.028,0.000,0.081,,0,5.109,55.1,41965,signoff_eco
 release_1_0_first,signoff refused,2,,,,,,,,,,release_1_0.rst
 release_1_0_base,signoff,2,8.696,0.224,0.000,0.062,,0,5.109,55.1,41957,release_1_0.rst
 release_1_0_eco,signoff,2,8.333,0.028,0.000,0.081,,0,5.109,55.1,41965,release_1_0.rst
+ir_south,signoff ir,2,8.696,,,,,,,,,ir_supply_points.rst
+ir_north,signoff ir,2,8.696,,,,,,,,,ir_supply_points.rst
+antenna_r10_base,antenna check,2,8.696,,,,,,,,,antenna_strict_release_1_0.rst
+antenna_r10_eco,antenna check,2,8.333,,,,,,,,,antenna_strict_release_1_0.rst

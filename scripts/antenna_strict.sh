@@ -7,10 +7,12 @@
 # the gates inside the SRAMs. The copy is made in OUT_DIR and never committed.
 set -euo pipefail
 gds=$1
-out=$2
 top=${TFM_TOP:-trevally_tfm}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$out"
+
+# KLayout takes a relative report path from the layout's folder
+mkdir -p "$2"
+out=$(cd "$2" && pwd)
 rm -f "$out/antenna.lyrdb"
 
 # Deck

@@ -40,3 +40,10 @@ combined, because a release compares its figures with the record that an earlier
 
     make signoff SIGNOFF_ARGS=--record     # writes runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release    # a release, held to that record
+
+## Supply points
+
+`signoff/supply_points.toml` holds the points at which sign-off's IR analysis feeds VDD and VSS,
+the chip's TopMetal2 crossings of the block's straps. `make supply-points` writes it from the
+closed base's straps with `scripts/supply_points.tcl`. Write it again and commit it whenever the
+grid changes.
