@@ -21,7 +21,7 @@ PLACE_INPUTS = flow/table_read.tcl flow/global_place_post.tcl flow/scan_stitch.t
 PLACE_SECTIONS = |Placement|
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl
 CTS_SECTIONS = |Clock tree|
-GRT_INPUTS = flow/fastroute.tcl flow/grt_antenna.tcl
+GRT_INPUTS = flow/fastroute.tcl flow/free_sites.tcl flow/sram_diodes.tcl flow/grt_antenna.tcl flow/decap.tcl
 GRT_SECTIONS = |Global route|
 ROUTE_INPUTS = flow/route_repair.tcl flow/incremental.tcl
 ROUTE_SECTIONS = |Detailed route and fill|
@@ -137,6 +137,15 @@ build/eco/design.json: design.json
 	$(or $(PYTHON_EXE),python3) -c 'import json, sys; design = json.load(open("design.json")); \
 	  [clock.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for clock in design["clocks"] if clock["port"] == "clk"]; \
 	  json.dump(design, sys.stdout, indent=2)' > $@
+
+# Supply points for sign-off's IR analysis
+# The chip's TopMetal2 crosses each strap at least every 500 um at an offset of its own. The
+# worst offset leaves one strap end a full pitch from its nearest crossing, and with the north
+# end so placed the drop was the larger of the two (release 1.0's closed base).
+.PHONY: supply-points
+supply-points: $(VARIANTS)/closure/6_final.gds
+	TFM_SUPPLY_DB=$(VARIANTS)/closure/6_final.odb TFM_SUPPLY_END=north TFM_SUPPLY_OUT=signoff/supply_points.toml \
+	  openroad -no_init -exit -threads 2 scripts/supply_points.tcl
 
 # Hand-off views
 # One folder for each signed database, with the parasitics of its own sign-off run, so they come

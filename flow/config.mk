@@ -98,7 +98,11 @@ export SETUP_SLACK_MARGIN = 0.3
 # Hold is repaired after the tree only. At global route, repair_timing stopped in its hold pass
 # with DRT-9419 on a new hold buffer, so a negative margin leaves hold alone there.
 export HOLD_SLACK_MARGIN = -10
-# Antennas are repaired in flow/grt_antenna.tcl with a ratio margin in place of the stock loop
+# flow/sram_diodes.tcl puts an antenna diode beside every SRAM input before any wire is routed
+export PRE_GLOBAL_ROUTE_TCL = $(TFM_ROOT)/flow/sram_diodes.tcl
+# Antennas are repaired in flow/grt_antenna.tcl with a ratio margin in place of the stock loop.
+# It then places the decap cells (flow/decap.tcl). Placed ahead of the stage's repair, they cost
+# it 0.23 ns of setup.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TFM_ROOT)/flow/grt_antenna.tcl
 
@@ -110,7 +114,8 @@ export MAX_ROUTING_LAYER = Metal5
 # routing is left out
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(TFM_ROOT)/flow/route_repair.tcl
-# Decap cells after routing break the kit's Metal1 rules, so fill uses the plain fillers only
+# Decap cells after routing break the kit's Metal1 rules, so they go in ahead of global routing
+# and fill uses the plain fillers only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final report

@@ -40,7 +40,12 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
   -digits 3 > $reports/6_0_eco_before.rpt
 
 # Edits
-remove_fillers
+# remove_fillers would take the decap cells out too, since they share the fillers' LEF class
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set start [::incr_snapshot]
 source [file join $flow_dir fastroute.tcl]
 global_route -start_incremental
@@ -64,7 +69,7 @@ set added 0
 set moved 0
 set resized 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
   if {![dict exists $start $name]} {
     incr added

@@ -52,3 +52,5 @@ ir_south,signoff ir,2,8.696,,,,,,,,,ir_supply_points.rst
 ir_north,signoff ir,2,8.696,,,,,,,,,ir_supply_points.rst
 antenna_r10_base,antenna check,2,8.696,,,,,,,,,antenna_strict_release_1_0.rst
 antenna_r10_eco,antenna check,2,8.333,,,,,,,,,antenna_strict_release_1_0.rst
+route_decap,route,2,8.696,0.249,0.000,0.045,0,0,5.109,,,route_decap.rst
+antenna_route_decap,antenna check,2,8.696,,,,,,,,,route_decap.rst
