@@ -9,7 +9,7 @@ found while the specification was written, and D6 to D8 faults that the layout r
 Rows C1 to C5 come from reading the routed base, RV3-1 to RV3-6 from the review of the changed
 floorplan and clock plan, which was given only the requirements and the changed sections of the
 specification, E1 to E3 from the closure stage and the 120 MHz ECO, E4 from a probe of both
-GDS files and E5 from the release.
+GDS files, E5 from the release and E6 from the supply work after it.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -307,8 +307,11 @@ row yet.
        24 mV limit.
      - medium
      - The integration notes ask the chip to cross every TopMetal1 strap with TopMetal2 at most
-       every 500 um. The drop at such points is an estimate; no sign-off IR run has used them.
-     - Open: no run with the chip's supply points.
+       every 500 um, and give the block 0.5% of the 2% and the chip 1.5%. Sign-off feeds both
+       databases at those crossings, placed at the worst offset, and bounds ``ir_drop_pct`` at
+       0.5%.
+     - *Static IR drop at the chip's TopMetal2 crossings* (0.312% on release 1.0's closed base)
+       and sign-off's ``ir`` and ``goals`` on both databases (run ``signoff_closure_decap``).
    * - RV3-6
      - The specification gave 11 clock gates in one place and the copies in another, and sized
        the rows from a core of an earlier netlist.
@@ -346,9 +349,12 @@ row yet.
        253 against 200, in both databases. Sign-off's ``antenna`` check and the router read the
        LEF's antenna areas and pass them.
      - medium
-     - None yet. An antenna diode beside each of these SRAM inputs, by a routed ECO step in both
-       databases, is the fix that the probe points to.
-     - Open: *Stricter antenna probe of both GDS files* (the probe only).
+     - An ``sg13g2_antennanp`` beside every driven SRAM input and one for each tie net, placed
+       before global routing (``flow/sram_diodes.tcl``). ``scripts/antenna_strict.sh`` runs the
+       stricter deck on each GDS in ``make signoff``.
+     - *Stricter antenna check of release 1.0's GDS* (fails there, as it should) and the same check
+       on the new routed and closed bases, with no item (*Routed base with decap cells and SRAM
+       input diodes*, *Closed base and 120 MHz round with decap cells and SRAM input diodes*).
    * - E5
      - The first release attempt passed ``--release`` and ``--record`` together. Sign-off
        refused both runs (``CI and releases compare figures with the record``) after every
@@ -357,6 +363,16 @@ row yet.
      - ``SIGNOFF_ARGS`` takes one of the two. A release is held to the record that the first
        full runs wrote, and the README and ``DEVELOPERS.md`` say so.
      - *Release 1.0* (the first attempt and the release run).
+   * - E6
+     - The block had no decap cells. At 120 MHz its cells draw 0.45 nC a cycle, most of it within
+       2 ns of the clock edge, and only the cells' own capacitance held the rails between the
+       chip's supply points. For 5% of droop the cells need 7.4 nF.
+     - medium
+     - Decap cells in the free sites after global routing (``flow/decap.tcl``), with room kept
+       free for the repairs. The densest squares need up to six times what they could hold, so
+       the rest has to come from the chip's decoupling, as the integration notes say.
+     - Partly open: *Routed base with decap cells and SRAM input diodes* (3.66 nF placed, half of
+       the need) and ``scripts/decap_map.py`` on the closed base (run ``closure_decap``).
 
 Other checks
 ------------

@@ -165,29 +165,29 @@ chip.
 Supply connection
 -----------------
 
-The block's VDD and VSS pins are its vertical TopMetal1 straps, 38 for each net, 2.2 um wide and
+The block's VDD and VSS pins are its vertical TopMetal1 straps, 37 for each net, 2.2 um wide and
 1,841.7 um long (y = 11.12 to 1,852.83 um), at a pitch of 75.6 um. The first VSS strap is at
 x = 22.58 um and the first VDD strap at x = 60.38 um. The SRAMs' VDD! and VDDARRAY! are both on
 VDD. Inside the block the Metal1 rails go straight up to these straps, and Metal5 carries supply
 only over the SRAMs.
 
-The chip joins the straps from TopMetal2. Every TopMetal2 strap of the chip's grid that crosses
-the block must be connected, with a TopVia2 array, to each TopMetal1 strap of its own net that it
-crosses. In OpenROAD this is a macro grid with ``add_pdn_connect`` between TopMetal1 and
-TopMetal2. A connection at the block's edges alone is not enough, as the figures below show.
+The chip joins the straps from TopMetal2. Each TopMetal1 strap must be crossed by a TopMetal2
+strap of its own net at least every 500 um, with a TopVia2 array at every crossing. In OpenROAD
+this is a macro grid with ``add_pdn_connect`` between TopMetal1 and TopMetal2. A connection at the
+block's edges alone is not enough, as the figures below show.
 
-Sign-off's static IR analysis fed each net over all of its TopMetal1 pin shapes, because the
-block's sign-off configuration names no supply points, so the whole length of every strap was
-taken to be at the supply. At 157.0 mW at the typical corner (the testbench's workload run), the
-block's own drop is 0.135% (1.62 mV) on VDD and 0.127% (1.53 mV) on VSS (signoff_closed_base). The
-specification's limit of 2% per rail is shared out between the levels, because their drops add.
-The chip's pads, its grid, the TopVia2 arrays and the drop along the block's straps between
-TopMetal2 crossings must therefore stay within 1.86% (22.4 mV) on VDD and 1.87% (22.5 mV) on VSS.
+The specification's limit of 2% static drop per rail is shared out between the levels, because
+their drops add. The block takes 0.5% (6 mV) from the TopMetal2 crossings down to its cells. The
+chip's pads, its grid and the TopVia2 arrays must stay within the other 1.5% (18 mV) at every
+crossing. Sign-off feeds the block at three crossings on each strap, 500 um apart, with the north
+end of every strap a full pitch from its nearest crossing, which is the worst offset that the
+500 um rule allows. Both databases are held to 0.5% there, and the closed base reads
+0.30% (3.55 mV) on VDD (run ``signoff_closure_decap``).
 
-The drop along a strap depends on how often TopMetal2 crosses it. The block draws 130.8 mA per
-rail, about 3.4 mA per strap if the current is spread evenly, which it is not over the SRAMs, so
-these are estimates. TopMetal1 has 0.021 ohm per square, which gives 9.5 mohm per um of strap and
-17.6 ohm over its length.
+The drop along a strap depends on how often TopMetal2 crosses it. The block draws 136 mA per rail
+at 120 MHz, about 3.7 mA per strap if the current is spread evenly, which it is not over the
+SRAMs, so these are estimates. TopMetal1 has 0.021 ohm per square, which gives 9.5 mohm per um of
+strap and 17.6 ohm over its length.
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +196,21 @@ these are estimates. TopMetal1 has 0.021 ohm per square, which gives 9.5 mohm pe
    * - TopMetal2 connection to each strap
      - Drop along the strap
    * - at one end only
-     - 30 mV (2.5%), over the whole budget
+     - 32 mV (2.7%), over the whole budget
    * - at both ends
-     - 7.6 mV (0.63%)
+     - 8.1 mV (0.67%)
    * - at least every 500 um
-     - 0.6 mV (0.05%)
+     - 2.4 mV (0.20%) with an end left 500 um out
    * - at least every 200 um
-     - 0.1 mV (0.01%)
+     - 0.4 mV (0.03%) with an end left 200 um out
+
+Decoupling
+----------
+
+The block holds 3.66 nF of decap cells in its free sites (run ``route_decap``), about half of
+the 7.4 nF that its cells' charge at each clock edge needs for 5% of droop at 120 MHz. The
+SRAMs' 0.69 nC a cycle is not counted in that. The chip's own decoupling, near the block's
+TopMetal2 crossings, has to supply the rest within the 8.333 ns cycle.
 
 Clocks
 ------

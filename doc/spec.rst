@@ -693,12 +693,74 @@ PDN-0179 (unable to repair all channels), so they were dropped. The placed base 
 VSS shape connected. The cost is a longer path from a rail to the pins. Signals stay on Metal1 to Metal5 and nothing of the
 block is on TopMetal2, which belongs to the chip.
 
-Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V. For 150
-to 200 mW at the typical corner, most of it in the SRAMs, each rail carries 125 to 170 mA. The
-grid's effective resistance from the pins to the worst point must stay below about 0.14 ohm.
-Sign-off's static analysis of the routed base, fed over every TopMetal1 pin shape, gives 0.16%
-(1.9 mV) on VDD (*Sign-off of the routed base*). The chip's real supply points are not known
-here, so the figure shows little about the drop the chip will see.
+Static IR drop must stay within 2% of the supply on each rail, which is 24 mV at 1.2 V, and
+that limit covers the chip's drop and the block's together, because they add. We give the block
+0.5% (6 mV), counted from the chip's TopMetal2 crossings down to the cells, and leave 1.5%
+(18 mV) to the chip for its pads, its TopMetal2 grid and the TopVia2 arrays. The chip's share is
+the larger one because its current travels millimetres of TopMetal2 from the pads, while inside
+the block it travels at most 500 um of TopMetal1 from a crossing and the via stacks below.
+
+The integration notes ask for a TopMetal2 crossing on every strap at least every 500 um and leave
+the chip's offset free. Sign-off therefore feeds each net at three crossings on each strap,
+500 um apart, placed so that the north end of every strap lies a full pitch from its nearest
+crossing. That is the worst offset, and of the two strap ends the north one gave the larger drop
+(*Static IR drop at the chip's TopMetal2 crossings*). ``make supply-points`` writes the points
+from the closed base's straps, and both sign-off configurations hold ``ir_drop_pct`` to 0.5%.
+With these points release 1.0's closed base had 0.312% (3.75 mV) on VDD, at a clock buffer of the
+trunk in the last 500 um of strap. The grid therefore stays as it is, without Metal5 straps over
+the cells.
+
+Decoupling
+~~~~~~~~~~
+
+At 120 MHz the workload run draws 163.7 mW at the typical corner, 136 mA on each rail, which is
+1.14 nC in every 8.333 ns cycle. The SRAMs take 0.69 nC of it and the standard cells 0.45 nC.
+Most of the cells' charge goes to the clock tree and the flops (31.4 and 25.5 of their 64.8 mW),
+so it is drawn within about 2 ns of each clock edge. The chip's supply cannot follow a step that
+fast through the package, and the charge comes from capacitance on the die. We allow a droop of
+5% (60 mV) at the cells on top of the static drop. Together with the 2% of static drop and a
+supply held within 3% at the pads, the cells then stay above the slow corner's 1.08 V. The cells'
+charge alone then needs 0.45 nC / 60 mV = 7.4 nF.
+
+The charge is drawn where the clock tree's buffers and the flops are densest: along the trunk and
+its leaf buffers, in the loader beside the west strip and in the lanes' read-add-write logic in
+the centre bands. Counted in squares of one strap pitch (75.6 um) by ``scripts/decap_map.py``
+with the closed base's own power figures, the ten densest squares need 60 to 100 pF, while a
+square filled with ``sg13g2_decap_8`` would hold 16 pF (2.8 fF per um2). They hold 1 to 3 pF,
+and only 29% of the squares, with 3.5% of the need, hold what they need (run
+``closure_decap``). The need
+therefore cannot be met where it arises, and the decap serves these squares from the free sites
+around them, over the Metal1 rails and the TopMetal1 straps. The SRAMs draw their charge inside the
+macros, whose own capacitance their views do not give. The rows beside each macro reach its
+Metal4 supply pins through the Metal5 straps over it.
+
+``flow/decap.tcl`` places ``sg13g2_decap_8`` (35.5 fF at 1.2 V) and ``sg13g2_decap_4``
+(17.9 fF), as measured by ``scripts/decap_capacitance.sh`` with the kit's models, in the free sites
+after global routing and before detailed routing. Decap cells placed after routing broke the kit's
+Metal1 rules, and placed before the global-route repair they cost that repair 0.23 ns of setup
+(0.140 against 0.372 ns).
+Every stretch of free sites keeps four sites free at each end, for larger sizes of the cells
+beside it, and 14 sites after every six ``decap_8``, room for a ``buf_8`` of the later repairs and
+the 120 MHz rounds. The column gaps' partial blockages stay free for repeaters. This keeps
+32% of the free area free. The closed base holds 101,309 ``decap_8`` and 3,848 ``decap_4``, 3.66 nF in all (run ``route_decap``),
+which is half of the cells' need. The chip's own decoupling has to supply the rest within
+the cycle, and the integration notes say so.
+
+SRAM input diodes
+~~~~~~~~~~~~~~~~~
+
+The router and sign-off's antenna check see an SRAM's input gates only through the LEF, and the
+kit's antenna deck takes a gate as protected by any diode on its net, even one that only a higher
+metal joins. A gate inside a macro whose partial net reaches no diffusion on the lower metals is
+therefore seen by neither. A stricter copy of the deck found 11 such gates in release 1.0's 2P
+SRAMs, with cumulative ratios up to 253 against 200 (*Stricter antenna probe of both GDS files*).
+
+``flow/sram_diodes.tcl`` puts an ``sg13g2_antennanp`` beside every driven SRAM input before
+global routing, in the nearest free site outside the pin keep-out, and one beside the middle of
+the pins of each tie net. That makes 1,377 diodes, most of them 10 to 25 um from their pins and
+none more than 70 um. The router then joins each diode on Metal2 close to the pin.
+``scripts/antenna_strict.sh`` runs the stricter deck on a GDS and fails on any item, and
+``make signoff`` runs it on both databases.
 
 Budgets
 -------
@@ -732,7 +794,10 @@ Budgets
    * - Frame
      - 131,072 accumulate and 1,024 drain cycles leave 104 cycles of fill under 132,200.
    * - Static IR drop
-     - 24 mV (2%) per rail, about 0.14 ohm from the pins to the worst point.
+     - 24 mV (2%) per rail, of which 6 mV (0.5%) from the chip's TopMetal2 crossings to the
+       cells is the block's and 18 mV (1.5%) the chip's.
+   * - Decoupling
+     - 7.4 nF for the cells' 0.45 nC a cycle at 120 MHz with 5% of droop. 3.66 nF placed.
 
 Pixel lanes
 -----------

@@ -54,3 +54,9 @@ antenna_r10_base,antenna check,2,8.696,,,,,,,,,antenna_strict_release_1_0.rst
 antenna_r10_eco,antenna check,2,8.333,,,,,,,,,antenna_strict_release_1_0.rst
 route_decap,route,2,8.696,0.249,0.000,0.045,0,0,5.109,,,route_decap.rst
 antenna_route_decap,antenna check,2,8.696,,,,,,,,,route_decap.rst
+closure_decap,closure,2,8.696,,,,,,5.109,,43412,closure_decap.rst
+eco_r1_decap,eco round,2,8.333,,,,,,5.109,,,closure_decap.rst
+signoff_closure_decap,signoff,2,8.696,0.123,0.000,0.080,,0,5.109,55.3,43412,closure_decap.rst
+signoff_eco_r1_decap_partial,signoff partial,2,8.333,0.079,0.000,0.080,,,,,,closure_decap.rst
+antenna_closure_decap,antenna check,2,8.696,,,,,,,,,closure_decap.rst
+antenna_eco_r1_decap,antenna check,2,8.333,,,,,,,,,closure_decap.rst

@@ -37,30 +37,26 @@ done > "$out/.spiceinit"
 
 # Deck
 frequency=1e6
-{
-  echo "* decap cell supply capacitance, typical corner"
-  echo ".lib '$models' mos_tt"
-  echo ".include '$netlist'"
-  echo ".temp 25"
-  for cell in $cells; do
-    for supply in 1.08 1.20 1.32; do
-      name=${cell}_${supply/./p}
-      echo "v_$name vdd_$name 0 dc $supply ac 1"
-      echo "x_$name vdd_$name 0 $cell"
-    done
+sources=""
+measures=""
+for cell in $cells; do
+  for supply in 1.08 1.20 1.32; do
+    name=${cell}_${supply/./p}
+    sources+="v_$name vdd_$name 0 dc $supply ac 1"$'\n'"x_$name vdd_$name 0 $cell"$'\n'
+    measures+="let farad = -imag(i(v_$name)) / (2 * pi * $frequency)"$'\n'
+    measures+="echo RESULT $cell $supply \$&farad >> result.txt"$'\n'
   done
-  echo ".control"
-  echo "ac lin 1 $frequency $frequency"
-  for cell in $cells; do
-    for supply in 1.08 1.20 1.32; do
-      name=${cell}_${supply/./p}
-      echo "let farad = -imag(i(v_$name)) / (2 * pi * $frequency)"
-      echo "echo RESULT $cell $supply \$&farad >> result.txt"
-    done
-  done
-  echo ".endc"
-  echo ".end"
-} > "$out/decap.cir"
+done
+cat > "$out/decap.cir" <<DECK
+* decap cell supply capacitance, typical corner
+.lib '$models' mos_tt
+.include '$netlist'
+.temp 25
+${sources}.control
+ac lin 1 $frequency $frequency
+${measures}.endc
+.end
+DECK
 
 # Run
 (cd "$out" && ngspice -b decap.cir > ngspice.log 2>&1) \

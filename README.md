@@ -46,15 +46,44 @@ the fast one). Runs are named as in `runs/runs.csv`, each with its record in `ru
 | Power, typical corner | estimate 150 to 200 mW | 157.0 mW on the workload run | 163.7 mW on the workload run at 8.333 ns | `signoff_closed_base`, `signoff_eco_r1`, `release_1_0` |
 | Routing, antennas, DRC and LVS | clean | router, antennas, DRC and LVS clean; DRC without density, and the kit's extra rules only in the first run, since a release of this size leaves them out | the same | `release_1_0`, `signoff_closed_base`, `signoff_eco_r1` |
 
+### Databases after release 1.0
+
+The closed base and the 120 MHz database were built again from commit 37fc0bb with the SRAM input
+diodes and the decap cells (runs `route_decap`, `closure_decap`, `eco_r1_decap`). They are not a
+release. The base's sign-off figures come from one full `signoff run --record` of the closed
+base (`signoff_closure_decap`), the 120 MHz figures from a partial run
+(`signoff_eco_r1_decap_partial`).
+
+| Item | Release 1.0 | Closed base | 120 MHz database | Runs |
+|---|---|---|---|---|
+| Setup, routed | +0.224 ns, +0.028 ns at 120 MHz | +0.123 ns | +0.079 ns | `signoff_closure_decap`, `signoff_eco_r1_decap_partial` |
+| Hold, routed | +0.062 ns, +0.081 ns at 120 MHz | +0.080 ns | +0.080 ns | the same |
+| Power, typical corner | 157.0 mW, 163.7 mW at 120 MHz | 157.2 mW | not run | `signoff_closure_decap` |
+| Static IR drop at the TopMetal2 crossings, worst offset | 0.312% on VDD (base) | 0.296% (3.55 mV) on VDD, 0.271% on VSS | not run | `ir_north`, `signoff_closure_decap` |
+| Decap | none | 3.66 nF (105,157 cells), half of the 7.4 nF needed | unchanged | `route_decap`, `closure_decap` |
+| Stricter antenna check | 11 gates, worst ratio 253.2 | no item | no item | `antenna_r10_base`, `closure_decap` |
+| Cells other than fillers, decap and diodes | 41,386 | 41,386 | 6 moved, none added | `closure_decap`, `eco_r1_decap` |
+| Sign-off | SIGNOFF PASS on both | SIGNOFF FAIL: 28 checks passed, `electrical` failed on four items, now in `signoff/pending` | partial run only | `signoff_closure_decap` |
+
 ## Status
 
 Release 1.0 is commit 95a28d1. One `make signoff SIGNOFF_ARGS=--release` in a clone of it, with
 an empty build folder, built both databases and gave SIGNOFF PASS under
 `signoff/trevally_tfm.toml` (the closed base, 115 MHz) and under `signoff/trevally_tfm_eco.toml`
 (the 120 MHz database), and the project's scan shift, four-state, clock, floorplan and
-frozen-layout scripts passed on both (run record *Release 1.0*). Both databases are signed off.
-`signoff/pending` is empty. The chip top's views are those of the 120 MHz database. Later
-commits change only documents and run records.
+frozen-layout scripts passed on both (run record *Release 1.0*). Both databases of release 1.0
+are signed off, and the chip top's views are still those of its 120 MHz database.
+
+Release 1.1 is under way and not made. Its base has an antenna diode at every SRAM input and
+decap cells in the free sites, sign-off now feeds the IR analysis at the chip's TopMetal2
+crossings and holds it to the block's share of 0.5%, and `make signoff` runs the stricter antenna
+check on both GDS files. The new databases are built from commit 37fc0bb (runs
+`route_decap`, `closure_decap` and `eco_r1_decap`). The 120 MHz round has +0.079 ns of setup and
++0.080 ns of hold at sign-off, against +0.028 and +0.081 ns in release 1.0, with 6 cells moved.
+The closed base's full sign-off passed every check but `electrical`, which
+misses the slew limit at two table address pins by up to 18 ps and the capacitance limit of one
+buffer by 7 fF. The 120 MHz round clears all four. The release run and the views of release
+1.1 are not done.
 
 RTL freeze: the RTL is frozen at commit 93eeed5. Both databases were synthesized from it, and
 sign-off's `rtl` and `equiv` checks hold the routed netlists to it. The ECO changed no RTL, so
@@ -83,6 +112,15 @@ Closed:
   moved cells.
 - `make signoff`: builds both databases and runs sign-off on both configurations and the
   project's scripts on both, with one verdict (`scripts/signoff_all.sh`).
+- Static IR drop at the chip's supply points: both sign-off configurations feed VDD and VSS at
+  the TopMetal2 crossings that the integration notes ask for, at the worst offset
+  (`make supply-points`), and hold the drop to 0.5%, the block's share of the specification's 2%.
+  Release 1.0's closed base reads 0.312% there (run record *Static IR drop at the chip's TopMetal2
+  crossings*), so the grid needs no Metal5 straps over the cells (review row RV3-5).
+- Antenna diodes at every SRAM input (`flow/sram_diodes.tcl`) and the stricter antenna check of
+  each GDS (`scripts/antenna_strict.sh`), which fails on release 1.0's GDS with 11 gates up to a
+  ratio of 253 and passes on the new routed base (*Stricter antenna check of release 1.0's GDS*,
+  *Routed base with decap cells and SRAM input diodes*; review row E4).
 - Hand-off views of both databases (`make views`, `scripts/write_views.sh`): GDS, LEF, netlist,
   SPEF at each corner, SDC for each mode, and a Liberty model for each mode and corner, each
   written in a session of its own from an SDC without `set_driving_cell`. Built by make from both
@@ -91,18 +129,22 @@ Closed:
   abstract are those of the 120 MHz database (`build/views/eco_120mhz`).
 
 Open:
-- The static IR figures take every TopMetal1 pin shape as a supply point, because the chip's
-  supply points are not known here. A strap fed from one end only would drop about 30 mV, so
-  the integration notes ask for a TopMetal2 connection to each strap at least every 500 um
-  (review row RV3-5).
-- Metal5 straps over the standard cells were dropped from the power grid, because the grid
-  generator could not connect the Metal1 rails between them (run record *Floorplan and
-  placement of the base at 8.696 ns*). The rails go straight to the TopMetal1 straps.
-- The 120 MHz database has 0.028 ns of setup margin at the slow corner.
-- A stricter copy of the kit's antenna deck, which counts a diode only where it joins the partial
-  net at that level, finds 11 gates inside the 2P SRAMs with cumulative ratios of 201 to 253
-  against 200 (two above 220) in both GDS files, where sign-off's `antenna` check passes. No
-  diode was added yet (run record *Stricter antenna probe of both GDS files*, review row E4).
+- Release 1.1: not made. The closed base misses sign-off's `electrical` check on four items
+  (`signoff/pending`). Two of the nets carry SRAM input diodes, and the third got four diodes
+  from the closure stage's antenna rounds after its repair. The 120 MHz database has had only
+  sign-off's `slack`, `electrical`, `frozen` and `goals` checks (all items passed, and goals
+  stopped on figures that a partial run does not measure) and, of the project's scripts, only the
+  antenna check. The release run from an empty folder, the record of the 120 MHz database and the
+  views are still to come.
+- Decoupling: the closed base holds 3.66 nF of decap cells, half of the 7.4 nF that the cells'
+  charge at each clock edge needs for 5% of droop at 120 MHz. The densest squares of logic need
+  up to six times what they could hold even if empty, so the chip's decoupling has to supply the
+  rest, as the integration notes say (specification, section *Decoupling*; review row E6).
+- Sign-off's `antenna` check sees an SRAM only through its LEF and cannot see the gates inside
+  it, so `scripts/antenna_strict.sh` stands in for it there. It passes on the new routed base,
+  closed base and 120 MHz database and fails on release 1.0's GDS.
+- The 120 MHz database of release 1.0 has 0.028 ns of setup margin at the slow corner. The new
+  round has 0.079 ns, and the new closed base 0.123 ns against release 1.0's 0.224 ns.
 - Three mutants in the interpolator survive sign-off's `mutants` check, because what they change
   is always overwritten before it is used, so no sequence at the ports shows them. Each was
   proved equivalent at the unit with SymbiYosys instead, one of them only for resets that span a
@@ -117,7 +159,7 @@ Open:
 
 The project needs the installed `signoff` command (the project's sign-off: only SIGNOFF PASS
 counts as signed off), OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
-Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout.
+Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and ngspice.
 
 | Command | What it does |
 |---|---|
@@ -129,6 +171,10 @@ Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout.
 | `make views` | hand-off views of both databases in `build/views`, after `make signoff` |
 | `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss (`CLOCK_DB=` names the database) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make supply-points` | writes `signoff/supply_points.toml` (generated: the IR supply points) from the closed base's straps |
+| `scripts/antenna_strict.sh GDS DIR` | the kit's antenna deck with diodes counted only where they join the partial net, on one GDS; fails on any item |
+| `scripts/decap_capacitance.sh` | supply capacitance of the decap cells at 1.08, 1.20 and 1.32 V with the kit's models (ngspice) |
+| `scripts/decap_map.tcl`, `scripts/decap_map.py` | placed decap against each square's charge per cycle, from a database and sign-off's `power/instances.tsv` |
 | `scripts/fourstate_sim.sh`, `scripts/scan_shift_sim.sh` | four-state start-up simulation of a netlist, shift through every scan chain of a database |
 | `signoff run signoff/trevally_tfm.toml`, `signoff run signoff/trevally_tfm_eco.toml` | the full sign-off of the closed base and of the 120 MHz database; `--record` also writes `runs/signoff.csv` (generated by the command: the figures that later runs are held to) |
 | `python3 scripts/fit_layer_rc.py DEF SPEF` | fits wire parasitics per layer to a routed DEF and its extraction, for `flow/set_rc.tcl` |
