@@ -10,8 +10,8 @@ Rows C1 to C5 come from reading the routed base, RV3-1 to RV3-6 from the review 
 floorplan and clock plan, which was given only the requirements and the changed sections of the
 specification, E1 to E3 from the closure stage and the 120 MHz ECO, E4 from a probe of both
 GDS files, E5 from the release, E6 from the supply work after it, E7 from the full sign-off
-of the closed base with the decap cells and E8 from the stricter antenna check of the closed
-base after it.
+of the closed base with the decap cells, E8 from the stricter antenna check of the closed
+base after it and E9 from a probe of the acquisition reset.
 
 Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
@@ -159,7 +159,9 @@ row yet.
        ``clear_ack`` and opens two edges later, and the read side takes no beat while it sees
        the write side closed.
      - ``tfm_loader_tb.sv`` checks that ``acq_tready`` stays low until the clk side has
-       acknowledged. The race itself is open, because RTL synchronizers never resolve late.
+       acknowledged. ``tests/unit/reset_race.sh`` runs the FIFO as a gate netlist with a delay
+       of its own on every flop's input, up to the 8.0 ns bound of the crossings, so that the
+       pointer and the flag reach ``clk`` in either order after an acquisition reset.
    * - D2
      - The plan sets ACQ_RESET whenever the clk side sees the write side closed while the core
        is out of reset. After ``rst_n`` alone the write side was reset too, and the clk side sees
@@ -416,6 +418,24 @@ row yet.
        with the margin alone failed the stricter check at the same gate, and with the limits at
        90% the check gives no item on either GDS. Round 1 ends at +0.184 ns of setup, and both
        databases give SIGNOFF PASS.
+   * - E9
+     - A frame loads, each FIFO entry holds the beat of eight pushes earlier, and ``acq_rst_n``
+       falls just before the ``acq_clk`` edge that takes beat 8, whose entry holds beat 0 with
+       tuser set. The reset cleared the ready flop at once, and the flop cleared the push that
+       qualified both the entry's write and the pointer's step. At that edge each flop could
+       take its old or new input, so the pointer could step while the entry kept tuser, and
+       with the open flag's crossing the slower the read side took the entry before it saw the
+       flag fall. FRAMING_ERROR was then set beside ACQ_RESET, for a fault that never happened.
+     - medium
+     - The entry is written under a ready flop that only ``acq_clk`` edges change, cleared by
+       the acquisition side's ``rst_core_n``, and the pointer steps, one Gray bit, only on the
+       port's handshake, which the reset closes at once. Fullness counts every written entry
+       (*Trevally-TFM specification*, section *Resets*).
+     - ``tests/unit/reset_race.sh``: 400 trials of ``tfm_loader_tb.sv`` with the FIFO as a gate
+       netlist whose every flop has a random input delay up to 8.0 ns, each with a reset at a
+       random lead of 0.05 to 8.0 ns before that edge, expecting ACQ_RESET alone. On the RTL
+       before the fix (seed 1) 7 trials failed: two set FRAMING_ERROR and six popped a word
+       that the source never offered, one of them doing both. With the fix none fail.
 
 Other checks
 ------------

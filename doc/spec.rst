@@ -348,7 +348,8 @@ Resets
    * - ``rst_core_n``
      - two edges after ``rst_out_n``
      - two edges after ``rst_out_n``
-     - flops that drive an SRAM pin, and all engine state
+     - flops that drive an SRAM pin, all engine state, and the FIFO's ready flop and its
+       synchronized read pointer on the acquisition side
 
 ``rst_core_n`` is ``rst_out_n`` delayed by two flops without reset. It therefore asserts
 synchronously to the clock. The SRAM-facing logic uses it because an asynchronous
@@ -358,8 +359,20 @@ slews). A write in flight could then land on a mix of the old and new address. B
 tables and sums are kept across a core reset, such a corrupted word would not be noticed. With
 the synchronous assertion the reset is an ordinary timed path. The port-facing flops use
 ``rst_out_n`` so that no port accepts a transfer while the logic behind it is in reset. Note
-that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert. The acquisition side
-drives no SRAM pin and uses only its ``rst_out_n``.
+that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert.
+
+On the acquisition side ``rst_out_n`` closes ``acq_tready`` at once and clears ``write_open``,
+and ``rst_core_n`` clears the FIFO's ready flop and its synchronized copy of the read pointer.
+The FIFO writes the entry at its write pointer whenever the ready flop is set and
+``acq_tvalid`` is high, and steps the pointer only on the port's handshake, which ``rst_out_n``
+gates at once. The entry's write therefore depends only on flops that change on ``acq_clk``
+edges, so at the edge that an acquisition reset meets, all its flops take the same decision.
+The pointer is held in Gray code alone and a step flips one bit, so at that edge it either keeps
+its value or takes the next one. In both cases an entry that it announces was written whole, and
+it never announces a beat offered after that edge. Fullness counts every written entry as
+announced, so an entry written but not announced never lets a later write reach an unread
+entry. At that edge the reset can catch only the pointer's flipping bit, the ready flop, whose
+two values both leave unread entries alone, and the synchronizers' first stages.
 
 ``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
 ``acq_rst_n & rst_n``, which holds the FIFO write side in reset under either reset. The clk side

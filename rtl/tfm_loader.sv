@@ -9,6 +9,7 @@ module tfm_loader (
   input  logic        scan_en,
   input  logic        acq_clk,
   input  logic        acq_rst_out_n,
+  input  logic        acq_rst_core_n,
 
   input  logic [63:0] acq_tdata,
   input  logic        acq_tvalid,
@@ -111,17 +112,18 @@ module tfm_loader (
 
   // Input FIFO
   tfm_async_fifo #(.WIDTH(66)) u_fifo (
-    .write_clk   (acq_clk),
-    .write_rst_n (acq_rst_out_n),
-    .write_data  ({acq_tuser, acq_tlast, acq_tdata}),
-    .write_valid (acq_tvalid),
-    .write_ready (acq_tready),
-    .read_clk    (clk),
-    .read_rst_n  (rst_core_n),
-    .read_data   (head_data),
-    .read_valid  (head_valid),
-    .read_pop    (head_pop),
-    .write_reset (write_reset)
+    .write_clk     (acq_clk),
+    .write_rst_n   (acq_rst_out_n),
+    .write_close_n (acq_rst_core_n),
+    .write_data    ({acq_tuser, acq_tlast, acq_tdata}),
+    .write_valid   (acq_tvalid),
+    .write_ready   (acq_tready),
+    .read_clk      (clk),
+    .read_rst_n    (rst_core_n),
+    .read_data     (head_data),
+    .read_valid    (head_valid),
+    .read_pop      (head_pop),
+    .write_reset   (write_reset)
   );
 
   assign head_tuser = head_data[65];

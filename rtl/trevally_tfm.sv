@@ -136,6 +136,7 @@ module trevally_tfm #(
     .scan_en          (scan_en),
     .acq_clk          (acq_clk),
     .acq_rst_out_n    (acq_rst_out_n),
+    .acq_rst_core_n   (acq_rst_core_n),
     .acq_tdata        (acq_tdata),
     .acq_tvalid       (acq_tvalid),
     .acq_tlast        (acq_tlast),

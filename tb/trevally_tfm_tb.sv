@@ -820,6 +820,7 @@ module trevally_tfm_tb;
     logic [31:0] rdata;
     int func_edges;
     int test_edges;
+    int edges;
     logic [31:0] shadow [16];
     logic [191:0] word;
     logic [191:0] stored;
@@ -1059,6 +1060,26 @@ module trevally_tfm_tb;
     if (test_edges >= func_edges)
       report_error($sformatf("acq_tready opened after %0d edges with test_mode high, %0d without",
                              test_edges, func_edges));
+
+    // With test_mode high a reset pulse clears the acquisition side's flops without an edge, so
+    // after a pulse between two acq_clk edges acq_tready stays low until the FIFO reopens
+    @(negedge acq_clk);
+    test_mode = 1'b1;
+    #2.0;
+    acq_rst_n = 1'b0;
+    #3.0;
+    acq_rst_n = 1'b1;
+    #1.0;
+    if (acq_tready !== 1'b0)
+      report_error("acq_tready high after an acq_rst_n pulse between two edges with test_mode high");
+    test_mode = 1'b0;
+    edges = 0;
+    do begin
+      @(negedge acq_clk);
+      edges++;
+    end while (acq_tready !== 1'b1 && edges <= ACQ_READY_AFTER_RESET);
+    if (acq_tready !== 1'b1)
+      report_error("acq_tready did not reopen after the pulse with test_mode high");
     reg_check(ADDR_STATUS, 32'h0000_0008);
     reg_write(ADDR_STATUS, 32'h0000_0008);
     reg_check(ADDR_STATUS, 32'd0);

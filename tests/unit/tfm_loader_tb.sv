@@ -83,6 +83,7 @@ module tfm_loader_tb;
     .scan_en          (1'b0),
     .acq_clk          (acq_clk),
     .acq_rst_out_n    (acq_rst_out_n),
+    .acq_rst_core_n   (acq_rst_core_n),
     .acq_tdata        (acq_tdata),
     .acq_tvalid       (acq_tvalid),
     .acq_tlast        (acq_tlast),
@@ -131,6 +132,18 @@ module tfm_loader_tb;
       $display("FAIL at %0t: %s", $time, message);
     end
   endtask
+
+  // Reset race run (+reset_race=N, built by tests/unit/reset_race.sh with the FIFO as yosys's
+  // netlist of its RTL). Every flop of that netlist delays its D by race_delay(), drawn again at
+  // each trial: up to 8.0 ns, the bound of the crossings and below the clk period, so paths
+  // within a domain still meet their edge.
+  int  race_trial = 0;
+  real race_lead = 0.0;
+  bit  race_armed = 1'b0;
+
+  function automatic real race_delay();
+    return 0.05 + real'($urandom_range(7950)) / 1000.0;
+  endfunction
 
   // Sample values: a bijection of the sample index within each pair
   function automatic logic [15:0] sample_value(input int tag, input int pair, input int index);
@@ -192,6 +205,23 @@ module tfm_loader_tb;
       acq_tdata <= source_queue[0].data;
       acq_tlast <= source_queue[0].tlast;
       acq_tuser <= source_queue[0].tuser;
+    end
+  end
+
+  // The reset race: at the falling edge before the rising edge that takes beat 8 of pair 0,
+  // acq_rst_n is set to fall race_lead ns before that rising edge. The source then sees
+  // acq_tready low at that edge, while the FIFO may still announce the beat, complete, as the
+  // handshake it met was under way. The FIFO's slot for beat 8 holds beat 0, which has tuser set.
+  bit    edge_offered = 1'b0;
+  beat_t edge_item;
+
+  always @(negedge acq_clk) begin
+    if (race_armed && acq_tvalid && acq_tready && source_queue.size() > 0 &&
+        source_queue[0].pair == 0 && source_queue[0].beat == 8) begin
+      race_armed = 1'b0;
+      edge_item = source_queue[0];
+      edge_offered = 1'b1;
+      acq_rst_n <= #(10.0 - race_lead) 1'b0;
     end
   end
 
@@ -309,7 +339,11 @@ module tfm_loader_tb;
       // Every pop matches the next accepted beat
       if (dut.head_pop) begin
         if (accepted_queue.size() == 0) begin
-          fail("FIFO pop with no accepted beat");
+          if (edge_offered && dut.head_data === {edge_item.tuser, edge_item.tlast, edge_item.data}) begin
+            edge_offered = 1'b0;
+          end else begin
+            fail($sformatf("FIFO pop of %h with no accepted beat", dut.head_data));
+          end
         end else begin
           item = accepted_queue[0];
           void'(accepted_queue.pop_front());
@@ -485,7 +519,37 @@ module tfm_loader_tb;
     ready_edges.delete();
   endtask
 
+  // One trial per acquisition reset that meets the push of beat 8 at a lead of its own. Each
+  // trial starts a frame and expects it aborted by the reset alone: ACQ_RESET and no
+  // FRAMING_ERROR, and every word popped is one that the source offered.
+  task automatic reset_race(input int trials);
+    int waited;
+    for (int trial = 0; trial < trials; trial++) begin
+      race_trial++;
+      race_lead = race_delay();
+      push_pair(100 + trial, 0);
+      race_armed = 1'b1;
+      waited = 0;
+      while (race_armed && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (race_armed) begin
+        fail($sformatf("reset race trial %0d: beat 8 was never offered", trial));
+        race_armed = 1'b0;
+      end
+      repeat (7) @(posedge acq_clk);
+      source_queue.delete();
+      acq_rst_n = 1'b1;
+      wait_cycles(100);
+      edge_offered = 1'b0;
+      expect_counts($sformatf("reset race trial %0d, lead %.3f ns", trial, race_lead), 1, 1, 0, 1);
+    end
+    $display("reset race: %0d trials, leads of 0.05 to 8.0 ns, %0d errors", trials, errors);
+  endtask
+
   initial begin
+    int race_count;
     // Power-up: both resets, a tuser beat waiting from the first cycle after release
     watch_ready = 1'b1;
     ack_seen = 1'b0;
@@ -497,6 +561,18 @@ module tfm_loader_tb;
     rst_n = 1'b1;
     acq_rst_n = 1'b1;
     sequencer_mode = SEQ_EAGER;
+
+    if ($value$plusargs("reset_race=%d", race_count)) begin
+      while (count_frames_loaded < 1) begin
+        @(posedge clk);
+      end
+      wait_idle();
+      expect_counts("nominal", 1, 0, 0, 0);
+      gap_percent = 60;
+      reset_race(race_count);
+      $c("Verilated::threadContextp()->quiet(true);");
+      $finish;
+    end
 
     // Nominal frame with random gaps
     while (count_frames_loaded < 1) begin
