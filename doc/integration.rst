@@ -358,10 +358,14 @@ two-flop synchronizer in its own domain, so the chip may release them at any tim
 order. Each must be held low for at least 4 cycles of its own clock, and ``clk`` must run while
 ``rst_n`` is low. The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises.
 ``acq_tready`` rises within 16 ``acq_clk`` cycles after the later of the two resets rises,
-provided both clocks run.
+provided both clocks run. ``acq_clk`` may stop while ``acq_rst_n`` is held low from power-up, if
+it runs for the last 4 cycles before ``acq_rst_n`` rises, and between frames, from the handshake
+of a frame's last beat until the next tuser beat is offered.
 
 While the core is in reset, ``reg_ack``, ``reg_irq``, ``out_tvalid`` and ``acq_tready`` are low.
-A core reset keeps the delay tables, so the host needs to reload only the registers. What each
+A core reset keeps the delay tables, so the host needs to reload only the registers. It cuts a
+drain without ``out_tlast``, and the stream has no start-of-frame mark, so the output stream's
+consumer must be reset with ``rst_n`` or must drop the partial frame. What each
 reset does alone is specified in *Trevally-TFM interface*, section Resets.
 
 Scan and test pins
@@ -383,4 +387,5 @@ Frame tagging
 The host interface tags each frame with the encoder position at a fixed offset. The first output
 beat of a frame leaves at most 7 ``clk`` cycles after the frame's last accumulate write,
 provided the host has taken the previous frame's last beat. A frame takes at most 132,200
-``clk`` cycles in sustained streaming with ``out_tready`` held high.
+``clk`` cycles at ``PIXEL_LANES`` = 2, and at most 263,272 at ``PIXEL_LANES`` = 1, in sustained
+streaming with ``out_tready`` held high.

@@ -156,7 +156,7 @@ The register port uses a four-phase handshake on ``clk``.
    ``reg_req`` rises, table reads included. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high.
 #. The host drops ``reg_req``. ``reg_ack`` stays high until the block has seen ``reg_req``
-   low, then falls.
+   low, and is low from the second cycle after the one in which ``reg_req`` falls.
 #. The host may raise the next request only after it has seen ``reg_ack`` low.
 
 There is no combinational path from a ``reg_*`` input to any output. The example below shows a
@@ -243,7 +243,8 @@ Register map
 
 ``reg_addr`` is a byte address and all registers are 32 bits wide. ``reg_addr[1:0]`` is ignored
 and bits 15:2 are fully decoded. Unused bits read 0 and writes to them are ignored. A read of
-any other address returns 0, and a write to one is acknowledged and has no effect.
+any other address returns 0, and a write to one is acknowledged and has no effect. A write to
+ID or to an unused address sets no status bit.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +376,16 @@ any other address returns 0, and a write to one is acknowledged and has no effec
    * - 4
      - WRITE_REJECTED
      - W1C
-     - a register write was acknowledged but not performed
+     - a setting or table-slice write was acknowledged but not performed
    * - 31:16
      - FRAME_COUNT
      - RO
      - frames sent completely since the core reset, wrapping
 
-The W1C bits are sticky. Writing 1 clears a bit and writing 0 leaves it. ``reg_irq`` is high
-while any of STATUS bits 1 to 4 is set together with its enable in CTRL bits 8 to 11.
+The W1C bits are sticky. Writing 1 clears a bit and writing 0 leaves it. ``reg_irq`` is
+registered from STATUS bits 1 to 4 and their enables in CTRL bits 8 to 11, so it follows them
+one cycle later: it is high in each cycle after one in which any of those bits is set together
+with its enable.
 
 Settings and tables
 ~~~~~~~~~~~~~~~~~~~
@@ -441,7 +444,8 @@ A frame goes through these phases, and two frames can overlap at the boundary.
    * - accumulating
      - all 256 A-scans are loaded and pairs are still being accumulated
    * - draining
-     - the output stream is sending its 1,024 beats
+     - from the frame's last accumulate write until the output stream has sent its 1,024 beats,
+       including any wait for the previous frame's last beat to be taken
    * - idle
      - BUSY is low
 
@@ -473,7 +477,8 @@ FRAME_COUNT step.
    * - loading
      - the frame finishes and is sent
      - no effect
-     - frame discarded, BUSY falls within 600 cycles of ``reg_ack`` unless a drain is in progress
+     - frame discarded, BUSY falls within 600 cycles of ``reg_ack`` (1,112 at ``PIXEL_LANES`` =
+       1) unless a drain is in progress
    * - accumulating
      - the frame finishes and is sent
      - no effect
@@ -484,7 +489,9 @@ FRAME_COUNT step.
      - the drain finishes, an overlapping next frame is discarded
 
 When a tuser beat reaches the engine in the same cycle as a change of RUN or an abort, the order
-is free. The frame either starts or is discarded as a whole, and is never sent in part.
+is free. The frame either starts or is discarded as a whole, and is never sent in part. An ABORT
+that meets a frame's last accumulate write may likewise find the frame accumulating or draining,
+so the frame is either sent whole or discarded whole.
 
 Acquisition stream
 ------------------
@@ -590,7 +597,8 @@ frame's first A-scan, fills the input FIFO and lowers ``acq_tready``. The frame 
 grows by the stall.
 
 With ``out_tready`` high and the stream supplying beats as fast as ``acq_tready`` allows, a
-frame takes at most 132,200 ``clk`` cycles from one frame's first output beat to the next. The
+frame takes at most 132,200 ``clk`` cycles from one frame's first output beat to the next at
+``PIXEL_LANES`` = 2, and at most 263,272 at ``PIXEL_LANES`` = 1. The
 first beat of a frame appears at most 7 cycles after the frame's last accumulate write, provided
 the previous frame's last beat has been taken. That bound is internal and is checked by an
 assertion.
@@ -603,13 +611,17 @@ Both resets are asynchronous and active low. While the core is in reset ``reg_ac
 ``acq_rst_n`` is low, and it stays low after either reset until the two halves of the input FIFO
 have agreed that both are empty. It rises within 16 ``acq_clk`` cycles after the later reset
 rises, and then follows the FIFO's fill level as usual, provided both clocks run and each reset
-was held low for at least 4 cycles of its own clock.
+was held low for at least 4 cycles of its own clock. ``acq_clk`` may stop while ``acq_rst_n`` is
+held low from power-up, if it runs for the last 4 cycles before ``acq_rst_n`` rises, and between
+frames, from the handshake of a frame's last beat until the next tuser beat is offered.
+``acq_tready`` rises after a reset only once ``acq_clk`` runs.
 
 The core leaves reset at most 5 rising edges of ``clk`` after ``rst_n`` rises. A core reset
 clears the registers to their reset values (RUN included), the frames in flight, the staged
 table slices and the record of written slices. It keeps the table contents and all other SRAM
 contents. An acquisition reset that begins while the core is in reset does not set ACQ_RESET,
-and a core reset alone never does.
+and a core reset alone never does. After a core reset, ACQ_RESET stays clear until ``acq_rst_n``
+falls again while the core is out of reset.
 
 .. list-table:: Core reset (``rst_n`` alone)
    :header-rows: 1
@@ -627,7 +639,8 @@ and a core reset alone never does.
      - ``reg_ack`` falls at once. A request still held when the core leaves reset is served
        then, once, and its ``reg_ack`` rises at most 8 cycles after the core leaves reset.
    * - after release
-     - a request raised in the first cycle after ``rst_n`` rises is served normally. The engine
+     - a request raised in the first cycle after ``rst_n`` rises is served once, and its
+       ``reg_ack`` rises at most 8 cycles after the core leaves reset. The engine
        is outside a frame with RUN clear. The stream's beats are discarded until a tuser beat,
        which waits for RUN.
 
@@ -654,8 +667,11 @@ the reset cleared the record of written slices.
    * - after release
      - the engine is outside a frame and discards beats until the next tuser beat
 
-Beats that were in the FIFO when ``acq_rst_n`` fell are lost. A frame whose loading overlapped
-the reset is always discarded as a whole.
+Beats that were in the FIFO when ``acq_rst_n`` fell are lost. The fall reaches the clk side
+through the FIFO's open flag and its synchronizer, at most 5 ``clk`` cycles after it (ACQ_RESET
+is set one cycle later). A frame whose last beat was taken before ``acq_rst_n`` fell is sent
+whole if its loading ends before then, and is otherwise discarded whole. Any other frame whose
+loading overlapped the reset is discarded as a whole.
 
 Other meeting points
 --------------------

@@ -817,7 +817,8 @@ Pixel lanes
 
 ``PIXEL_LANES`` sizes the design and may be 1 or 2. At 2, lane 0 owns columns 0 to 15 and lane 1
 columns 16 to 31, and each lane does one pixel per cycle. At 1, one lane per mode owns all 1,024
-pixels at address 32 x + y, the slot is 1,024 cycles and a frame takes about 263,000 cycles. The
+pixels at address 32 x + y, the slot is 1,024 cycles and a frame takes at most 263,272 cycles
+(256 x 1,024 + 1,024 + 104). The
 sample buffers are then ``u_sbuf_l0_*`` only, and each mode's sums are split over ``u_acc_l0_*``
 (address bit 9 clear) and ``u_acc_l1_*`` (bit 9 set). The schedule relations above hold with
 1,024 in place of 512. ``PIXEL_LANES`` = 1 is synthesized for the cell count only. The
