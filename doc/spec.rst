@@ -361,11 +361,11 @@ the synchronous assertion the reset is an ordinary timed path. The port-facing f
 ``rst_out_n`` so that no port accepts a transfer while the logic behind it is in reset. Note
 that ``clk`` must run while ``rst_n`` is low for ``rst_core_n`` to assert.
 
-On the acquisition side ``rst_out_n`` closes ``acq_tready`` at once and clears ``write_open``,
-and ``rst_core_n`` clears the FIFO's ready flop and its synchronized copy of the read pointer.
-The FIFO writes the entry at its write pointer whenever the ready flop is set and
-``acq_tvalid`` is high, and steps the pointer only on the port's handshake, which ``rst_out_n``
-gates at once. The entry's write therefore depends only on flops that change on ``acq_clk``
+On the acquisition side ``rst_out_n`` clears ``write_open`` at once, which closes
+``acq_tready``, and ``rst_core_n`` clears the FIFO's ready flop and its synchronized copy of the
+read pointer. ``acq_tready`` is the ready flop gated by ``write_open``. The FIFO writes the entry
+at its write pointer whenever the ready flop is set and ``acq_tvalid`` is high, and steps the
+pointer only on the port's handshake, which ``write_open`` gates at once. The entry's write therefore depends only on flops that change on ``acq_clk``
 edges, so at the edge that an acquisition reset meets, all its flops take the same decision.
 The pointer is held in Gray code alone and a step flips one bit, so at that edge it either keeps
 its value or takes the next one. In both cases an entry that it announces was written whole, and

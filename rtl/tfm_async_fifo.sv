@@ -6,8 +6,8 @@
 // At the acq_clk edge that an acquisition reset meets, a word that the port offers is either
 // announced whole or not at all. The entry at the write pointer is written under store, which
 // depends on flops that change only on acq_clk edges, so all its flops take the same decision.
-// The pointer steps under the port's handshake, which the reset gates at once, so it never
-// announces a word that the port refused. A step flips one Gray bit, so at that edge the
+// The pointer steps under the port's handshake, which the reset gates at once through the open
+// flag, so it never announces a word that the port refused. A step flips one Gray bit, so at that edge the
 // pointer keeps its value or takes the next one, and in both cases the entry it may announce
 // has been written. write_close_n clears the write side's other state on an acq_clk edge.
 module tfm_async_fifo #(
@@ -54,9 +54,9 @@ module tfm_async_fifo #(
   logic       clear_ack;
 
   // Write side
-  assign write_ready = ready_q & write_rst_n;
+  assign write_ready = ready_q & write_open;
   assign store = write_valid & ready_q;
-  assign step = store & write_rst_n;
+  assign step = store & write_open;
 
   // The pointer is held in Gray code alone, so that a step changes one flop
   assign write_bin = {write_gray[3], write_gray[3] ^ write_gray[2],

@@ -157,6 +157,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and ngspice.
 | `python3 scripts/fit_layer_rc.py DEF SPEF` | fits wire parasitics per layer to a routed DEF and its extraction, for `flow/set_rc.tcl` |
 | `tb/run.sh` | the top-level testbench under Verilator, every run of `design.json` |
 | `tests/unit/run.sh MODULE` | one unit testbench |
+| `tests/unit/reset_race.sh [TRIALS] [SEED]` | the loader's unit testbench with the FIFO as yosys's gate netlist of its RTL, every flop's input delayed by its own random delay up to 8.0 ns, and acquisition resets at random leads before the edge that takes a beat (400 trials by default, about a minute) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds everything that is built; nothing in it is committed.
