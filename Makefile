@@ -192,7 +192,8 @@ signoff: closure eco
 	ECO_LAST=$(ECO_LAST) bash scripts/signoff_all.sh base eco
 
 # Continuous integration
-# Sign-off's function group, the flow through placement, early sign-off and the floorplan check
+# Sign-off's function group, the reset race test, the flow through placement, early sign-off
+# and the floorplan check
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

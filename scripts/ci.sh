@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off's function group, the flow through placement, the early
-# sign-off of the placed database and the floorplan check. Prints one verdict line per step.
+# Checks of every landing: sign-off's function group, the reset race test, the flow through
+# placement, the early sign-off of the placed database and the floorplan check. Prints one
+# verdict line per step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,6 +21,10 @@ status=$?
 tail -n 12 "$out/function.log"
 grep -q "^SIGNOFF PARTIAL" "$out/function.log" && ! grep -q "^FAIL " "$out/function.log" || status=1
 verdict "signoff function group" "$status" "$out/function.log"
+
+# The acquisition reset's race at the FIFO's push, on the FIFO's gate netlist
+bash tests/unit/reset_race.sh 400 1 > "$out/reset_race.log" 2>&1
+verdict "reset race test" $? "$out/reset_race.log"
 
 wait "$flow_pid"
 verdict "flow through placement" $? "$out/flow.log"

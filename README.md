@@ -140,7 +140,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and ngspice.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function group (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off's function group (lock, design, bench, coverage, mutants), the reset race test (`tests/unit/reset_race.sh`), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. 68 minutes from an empty folder at 8 threads in run `route_limits`, 44 of them in the route stage (about 160 on an earlier, slower host) |
 | `make closure` | the base's closure stage at sign-off's corners, at `ECO_CORES=14` threads, 39 minutes after `make final` in `closure_limits` |
 | `make eco` | the 120 MHz ECO rounds in order, from the closed base, 14 minutes for round 1 in `eco_r1_limits` |
