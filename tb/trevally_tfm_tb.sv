@@ -807,13 +807,18 @@ module trevally_tfm_tb;
     repeat (6) @(negedge acq_clk);
     #6.1;
     acq_rst_n = 1'b1;
+    count_ready_edges(edges);
+    test_mode = 1'b0;
+    host_time = -1.0;
+  endtask
+
+  // Count the acq_clk edges until acq_tready is high, up to one past the bound
+  task automatic count_ready_edges(output int edges);
     edges = 0;
     do begin
       @(negedge acq_clk);
       edges++;
     end while (acq_tready !== 1'b1 && edges <= ACQ_READY_AFTER_RESET);
-    test_mode = 1'b0;
-    host_time = -1.0;
   endtask
 
   task automatic run_regs();
@@ -1073,11 +1078,7 @@ module trevally_tfm_tb;
     if (acq_tready !== 1'b0)
       report_error("acq_tready high after an acq_rst_n pulse between two edges with test_mode high");
     test_mode = 1'b0;
-    edges = 0;
-    do begin
-      @(negedge acq_clk);
-      edges++;
-    end while (acq_tready !== 1'b1 && edges <= ACQ_READY_AFTER_RESET);
+    count_ready_edges(edges);
     if (acq_tready !== 1'b1)
       report_error("acq_tready did not reopen after the pulse with test_mode high");
     reg_check(ADDR_STATUS, 32'h0000_0008);

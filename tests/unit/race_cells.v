@@ -50,44 +50,37 @@ module \$_MUX_ (input A, input B, input S, output Y);
   assign Y = S ? B : A;
 endmodule
 
-module \$_DFF_P_ (input C, input D, output reg Q);
+// The D input of one flop as the flop sees it, after that flop's own delay
+module race_late (input D, output reg late);
   real delay;
-  reg  late;
   initial begin
     delay = tfm_loader_tb.race_delay();
     late = D;
   end
   always @(tfm_loader_tb.race_trial) delay = tfm_loader_tb.race_delay();
   always @(D) late <= #(delay) D;
+endmodule
+
+module \$_DFF_P_ (input C, input D, output reg Q);
+  wire late;
+  race_late u_late (.D(D), .late(late));
   always @(posedge C) Q <= late;
 endmodule
 
-module \$_DFF_PN0_ (input C, input D, input R, output reg Q);
-  real delay;
-  reg  late;
-  initial begin
-    delay = tfm_loader_tb.race_delay();
-    late = D;
-  end
-  always @(tfm_loader_tb.race_trial) delay = tfm_loader_tb.race_delay();
-  always @(D) late <= #(delay) D;
+// A flop with an asynchronous reset to VALUE, which acts at once
+module race_dff_reset #(parameter bit VALUE = 1'b0) (input C, input D, input R, output reg Q);
+  wire late;
+  race_late u_late (.D(D), .late(late));
   always @(posedge C or negedge R) begin
-    if (!R) Q <= 1'b0;
+    if (!R) Q <= VALUE;
     else Q <= late;
   end
 endmodule
 
-module \$_DFF_PN1_ (input C, input D, input R, output reg Q);
-  real delay;
-  reg  late;
-  initial begin
-    delay = tfm_loader_tb.race_delay();
-    late = D;
-  end
-  always @(tfm_loader_tb.race_trial) delay = tfm_loader_tb.race_delay();
-  always @(D) late <= #(delay) D;
-  always @(posedge C or negedge R) begin
-    if (!R) Q <= 1'b1;
-    else Q <= late;
-  end
+module \$_DFF_PN0_ (input C, input D, input R, output Q);
+  race_dff_reset #(.VALUE(1'b0)) u_flop (.C(C), .D(D), .R(R), .Q(Q));
+endmodule
+
+module \$_DFF_PN1_ (input C, input D, input R, output Q);
+  race_dff_reset #(.VALUE(1'b1)) u_flop (.C(C), .D(D), .R(R), .Q(Q));
 endmodule
