@@ -61,8 +61,8 @@ reason = "registers are 32 bits wide and the port ignores the byte offset within
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_loader.u_fifo.write_gray", "u_loader.u_fifo.read_gray", "u_loader.u_fifo.write_open", "u_loader.u_fifo.clear_ack",
-        "u_loader.u_fifo.read_bin[3]"]
-reason = "Gray-coded FIFO pointers and the acquisition reset handshake flags, each into a two-flop tfm_sync; synthesis merges the read pointer's Gray bit 3 with its binary bit 3, which is the same value"
+        "u_loader.u_fifo.read_bin[3]", "u_loader.u_fifo.u_sync_write_gray.d"]
+reason = "Gray-coded FIFO pointers and the acquisition reset handshake flags, each into a two-flop tfm_sync; synthesis merges the read pointer's Gray bit 3 with its binary bit 3, which is the same value, and names some write pointer flops after the synchronizer's input net"
 
 [[crossing]]
 scheme = "qualified"
