@@ -176,8 +176,8 @@ row yet.
        ``acq_clk`` flops. Had the clk side reached 8,000 flops, chains 0 to 7 would carry 1,000
        each and chain 8 (about 560) would be 44% shorter.
      - low
-     - None needed as built. The base has 4,686 clk flops, so chains 0 to 7 carry 585 or 586
-       and chain 8 carries 551. The check requires the shortest of all nine chains to have at
+     - None needed as built. The base has 4,720 clk flops, so chains 0 to 7 carry 590 and
+       chain 8 carries 550 (run route_race). The check requires the shortest of all nine chains to have at
        least 90% of the longest.
      - ``scripts/check_floorplan.tcl``, and *Scan shift simulation*
        (``scripts/scan_shift_sim.sh``), which shifts every chain
@@ -474,6 +474,20 @@ sign-off's ``mutants`` check of the 120 MHz configuration, run again with the ca
 c75fe9e, ``--only mutants``), lists it as caught by ``test=extremes``, leaving the two
 interpolator survivors below. Sign-off's ``gatesim`` check of the closed base, run again with the case (``--only gatesim``),
 passes all 18 items.
+
+The runs of the rebuilt databases (*Both databases rebuilt with the FIFO's push closed on
+acquisition clock edges*) catch 29 of 30 mutants, with two more proved equivalent, and 18 of 20
+in control logic. Beside the two interpolator survivors below, a new one survives in both:
+``u_reset_acq``'s ``rst_core_n`` with ``rst_n_in`` stuck at 1 in its ``test_mode`` bypass, which
+the FIFO mend gave a load (the ready flop and the write side's copy of the read pointer). In test
+mode it leaves those flops uncleared by an ``acq_rst_n`` pulse. The pulse clears the open flag
+at once, which holds ``acq_tready`` and the pointer's step low, and the next ``acq_clk`` edge
+clears the ready flop, whose input is the open flag; the copy of the read pointer is followed
+again before the write side reopens. No port sequence was found that shows it. ``test=regs``
+now pulses ``acq_rst_n`` between two edges with ``test_mode`` high and expects ``acq_tready``
+low; that killed the mutant under the first mend (commit a3a085f), which gated ``acq_tready``
+with the reset itself, and does not under the current RTL. No proof of it was run, so it stays
+open.
 
 ``model/gen_cases.py`` does not repeat bit for bit on every host. Run again on the current one,
 it changes four samples of the opposed-reflector A-scans, which come from a conjugate-gradient

@@ -13,8 +13,8 @@ power grid, so the chip floorplan and supply connection do not change between th
 insertion and port timing do change, and each database comes with its own views.
 
 Unless a figure names another run, the figures below are those of the closed base of run
-closure_limits and of its sign-off, run signoff_closure_limits, which gave SIGNOFF PASS (*Closed
-base and 120 MHz round with antenna limits at 90% in the ECO rounds*).
+closure_race and of its sign-off, run signoff_closure_race, which gave SIGNOFF PASS (*Both
+databases rebuilt with the FIFO's push closed on acquisition clock edges*).
 
 Views
 -----
@@ -194,8 +194,8 @@ chip's pads, its grid and the TopVia2 arrays must stay within the other 1.5% (18
 crossing. Sign-off feeds the block at three crossings on each strap, 500 um apart, with the north
 end of every strap a full pitch from its nearest crossing, which is the worst offset that the
 500 um rule allows. Both databases are held to 0.5% there, and the closed base reads
-0.30% (3.55 mV) on VDD and the 120 MHz database 0.31% (3.71 mV) (runs
-``signoff_closure_limits`` and ``signoff_eco_r1_limits``).
+0.31% (3.67 mV) on VDD and the 120 MHz database 0.32% (3.83 mV) (runs
+``signoff_closure_race`` and ``signoff_eco_r1_race``).
 
 The drop along a strap depends on how often TopMetal2 crosses it. The block draws 136 mA per rail
 at 120 MHz, about 3.7 mA per strap if the current is spread evenly, which it is not over the
@@ -220,8 +220,8 @@ strap and 17.6 ohm over its length.
 Decoupling
 ----------
 
-The block holds 3.66 nF of decap cells in its free sites (runs ``route_decap`` and
-``closure_limits``), about half of
+The block holds 3.65 nF of decap cells in its free sites (runs ``route_decap`` and
+``closure_race``), about half of
 the 7.4 nF that its cells' charge at each clock edge needs for 5% of droop at 120 MHz. The
 SRAMs' 0.69 nC a cycle is not counted in that. The chip's own decoupling, near the block's
 TopMetal2 crossings, has to supply the rest within the 8.333 ns cycle.
@@ -244,7 +244,7 @@ sg13g2_buf_2 port driver and 5% OCV. The sinks' range is of the late arrivals, a
 over every sink of the midpoint between its early and late arrival. The Liberty views carry the
 same tree as minimum and maximum clock tree paths on the clock pins.
 
-.. list-table:: Clock insertion from the clock pin, closed base (run closure_limits)
+.. list-table:: Clock insertion from the clock pin, closed base (run closure_race)
    :header-rows: 1
    :widths: 22 26 14 24 14
 
@@ -254,25 +254,25 @@ same tree as minimum and maximum clock tree paths on the clock pins.
      - ``acq_clk`` sinks
      - ``acq_clk`` mean
    * - slow
-     - 2.091 to 2.479 ns
-     - 2.172 ns
-     - 0.975 to 1.182 ns
-     - 1.070 ns
+     - 2.237 to 2.628 ns
+     - 2.277 ns
+     - 0.964 to 1.178 ns
+     - 1.068 ns
    * - typical
-     - 1.363 to 1.665 ns
-     - 1.425 ns
-     - 0.639 to 0.774 ns
-     - 0.698 ns
+     - 1.458 to 1.748 ns
+     - 1.497 ns
+     - 0.629 to 0.772 ns
+     - 0.696 ns
    * - fast (SRAMs at -55 C)
-     - 0.942 to 1.189 ns
-     - 0.994 ns
-     - 0.445 to 0.539 ns
-     - 0.484 ns
+     - 1.006 to 1.237 ns
+     - 1.047 ns
+     - 0.437 to 0.540 ns
+     - 0.483 ns
 
-The ECO rounds may resize clock buffers within the 3.0 ns cap. Round 1 resized none, and the
-120 MHz database gives the same figures as the base:
+The ECO rounds may resize clock buffers within the 3.0 ns cap. The 120 MHz database differs
+from the base by at most 1 ps:
 
-.. list-table:: Clock insertion from the clock pin, 120 MHz database (run eco_r1_limits)
+.. list-table:: Clock insertion from the clock pin, 120 MHz database (run eco_r1_race)
    :header-rows: 1
    :widths: 22 26 14 24 14
 
@@ -282,20 +282,20 @@ The ECO rounds may resize clock buffers within the 3.0 ns cap. Round 1 resized n
      - ``acq_clk`` sinks
      - ``acq_clk`` mean
    * - slow
-     - 2.091 to 2.479 ns
-     - 2.172 ns
-     - 0.975 to 1.182 ns
-     - 1.070 ns
+     - 2.237 to 2.628 ns
+     - 2.277 ns
+     - 0.964 to 1.178 ns
+     - 1.068 ns
    * - typical
-     - 1.363 to 1.665 ns
-     - 1.425 ns
-     - 0.639 to 0.774 ns
-     - 0.698 ns
+     - 1.457 to 1.748 ns
+     - 1.497 ns
+     - 0.629 to 0.772 ns
+     - 0.697 ns
    * - fast (SRAMs at -55 C)
-     - 0.942 to 1.189 ns
-     - 0.994 ns
-     - 0.445 to 0.539 ns
-     - 0.484 ns
+     - 1.006 to 1.237 ns
+     - 1.047 ns
+     - 0.437 to 0.540 ns
+     - 0.483 ns
 
 Port budgets
 ------------
@@ -341,9 +341,8 @@ and an output changes no earlier than it.
      - ``clk``, or ``acq_clk`` for the ``acq_*`` ports and chain 8
      - 10 ns (20% of 50 ns)
 
-For example, at the slow corner of the base a ``reg_wdata`` bit must be valid at the pin
-4.348 ns after the mean arrival of about 2.356 ns, which is about 6.704 ns after the ``clk`` edge
-at the pin.
+For example, in the base a ``reg_wdata`` bit must be valid at the pin 4.348 ns after the mean
+clock arrival at the block's registers, to which the SDC refers the budget at every corner.
 
 The reset ports have no budget. Their paths inside the block are bounded to 8.0 ns, without
 clock latency and without a hold check, in both modes. In func mode ``scan_in`` must be held
@@ -373,8 +372,8 @@ Scan and test pins
 
 ``test_mode`` and ``scan_en`` are both held high during scan shift and both low in functional
 operation. Every flop is a scan flop in one of nine chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 7 shift on ``clk`` and chain 8 (the 551 ``acq_clk`` flops) on ``acq_clk``, so the
-tester must clock both pins. The chains hold 551 to 590 flops (closure_limits), and the longest
+Chains 0 to 7 shift on ``clk`` and chain 8 (the 550 ``acq_clk`` flops) on ``acq_clk``, so the
+tester must clock both pins. The chains hold 550 to 590 flops (closure_race), and the longest
 sets the shift length. The chain order is in the delivered netlist.
 
 While ``test_mode`` is high the reset ports reach the flops directly, so ``rst_n`` and

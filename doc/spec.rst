@@ -506,7 +506,7 @@ horizontally. An H-tree from the core centre would start on table 1 and drop ont
 so the root stands in the ds/hs gap beside row T, horizontal spines run in the bands and
 channels, vertical wires stay in the column gaps and strips, and the taps are balanced by delay.
 Below the taps a buffer drives at most 8 sinks, which is Liberty's fanout limit. Each SRAM clock
-pin is balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 551
+pin is balanced with the flops that capture its read data. The ``acq_clk`` tree serves only 550
 flops, which are the FIFO write side with its synchronizers and ``u_reset_acq``.
 
 ``flow/clock_trunk.tcl`` builds the trunk ahead of the tree builder, from the placed macros:
@@ -549,11 +549,11 @@ high. There are nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on ``acq
 chain crosses a clock. The chains are stitched after global placement. The ``clk`` flops are
 sorted by x into eight strips of equal count, and each chain runs up the west half of its strip
 and back down the east half, so both its ends lie near the south edge and the scan ports. Chain 8
-holds all 551 ``acq_clk`` flops (528 of them are the FIFO storage). On the placed base the
-chains have 585 or 586 flops and chain 8 has 551.
+holds all 550 ``acq_clk`` flops (528 of them are the FIFO storage). On the placed base (run
+route_race) chains 0 to 7 have 590 flops each and chain 8 has 550.
 
 The chains are balanced when the shortest of all nine has at least 90% of the flops of the
-longest (551 against 586 on the base). No chain ends on the first stage of a synchronizer,
+longest (550 against 590 on the base). No chain ends on the first stage of a synchronizer,
 because the last flop drives the ``scan_out`` port and its load would slow the resolution of a
 metastable stage. The stitcher moves such a flop to the start of its chain. In the RTL
 ``scan_out`` is tied to 0 until the flow stitches the chains.

@@ -75,3 +75,13 @@ mutants_all_gain_bits,mutants check,2,8.333,,,,,,,,,closure_limits.rst
 gatesim_all_gain_bits,gatesim check,2,8.696,,,,,,,,,closure_limits.rst
 release_1_1_base,release,2,8.696,0.069,0.000,0.080,,0,5.109,,,release_1_1.rst
 release_1_1_eco,release,2,8.333,0.184,0.000,0.074,,0,5.109,,,release_1_1.rst
+reset_race_before,reset race test,2,8.696,,,,,,,,,race_mend.rst
+reset_race_after,reset race test,2,8.696,,,,,,,,,race_mend.rst
+route_race_first,grt,2,8.696,-7.169,,0.079,0,,5.109,,,race_mend.rst
+route_race,route,2,8.696,-0.575,-1.110,0.052,0,0,5.109,,,race_mend.rst
+closure_race,eco stage,2,8.696,0.114,0.000,0.081,,,5.109,,,race_mend.rst
+eco_r1_race,eco round,2,8.333,0.129,0.000,0.081,,,5.109,,,race_mend.rst
+signoff_closure_race,signoff,2,8.696,0.114,0.000,0.081,,0,5.109,,,race_mend.rst
+signoff_eco_r1_race,signoff,2,8.333,0.129,0.000,0.081,,0,5.109,,,race_mend.rst
+antenna_closure_race,antenna check,2,8.696,,,,,,,,,race_mend.rst
+antenna_eco_r1_race,antenna check,2,8.333,,,,,,,,,race_mend.rst

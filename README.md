@@ -9,7 +9,7 @@ fused and checked for crack-tip signatures, and leave as one 32-bit beat per pix
 15 SRAM macros and about 32,000 logic cells. The base closes at 115 MHz, and a timing ECO on the
 routed base takes it to 120 MHz.
 
-![120 MHz database, run eco_r1_limits](runs/eco_r1_limits.png)
+![120 MHz database, run eco_r1_race](runs/eco_r1_race.png)
 
 The design is described in `doc/spec.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, registers and every ordering rule), `doc/integration.rst` and
@@ -17,37 +17,36 @@ The design is described in `doc/spec.rst` (the specification with floorplan and 
 
 ## Targets and results
 
-The figures come from release 1.1 (run `release_1_1`, rows `release_1_1_base` and
-`release_1_1_eco` of `runs/runs.csv`), one `make signoff SIGNOFF_ARGS=--release` in a clone of
-commit b7842f8 with an empty build folder. It gave the same figures as the full sign-off runs
-`signoff_closure_limits` and `signoff_eco_r1_limits` (`signoff run --record` at that commit, run
-record *Closed base and 120 MHz round with antenna limits at 90% in the ECO rounds*), to which
-it is held.
+The figures come from the full sign-off runs `signoff_closure_race` and `signoff_eco_r1_race`
+(`signoff run --record` at commit 1df4b25, run record *Both databases rebuilt with the FIFO's
+push closed on acquisition clock edges*), on the databases that `make eco` built from an empty
+folder at commit e5de2ea, the first with the acquisition reset's race at the FIFO mended. Release
+1.1 (commit b7842f8) was built before that mend; its figures are in run record *Release 1.1*.
 "Sign-off" figures are the `signoff` command's own, with its own extraction (maximum RC at the
 slow corner, minimum RC at the fast one). Runs are named as in `runs/runs.csv`, each with its
 record in `runs/`.
 
 | Target | Specification | Closed base, 115 MHz | 120 MHz database | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 30 checks | `release_1_1` (first: `signoff_closure_limits`, `signoff_eco_r1_limits`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `signoff_closure_race`, `signoff_eco_r1_race` |
 | Frame period, sustained streaming | at most 132,200 clk cycles | 132,114 cycles | the same bench at 8.333 ns | bench `test=workload` |
-| Setup, routed | no negative slack | +0.069 ns | +0.184 ns | the same |
-| Hold, routed | no negative slack | +0.080 ns | +0.074 ns | the same |
+| Setup, routed | no negative slack | +0.114 ns | +0.129 ns | the same |
+| Hold, routed | no negative slack | +0.081 ns | +0.081 ns | the same |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | the same |
-| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.091 to 2.479 ns, skew 0.389 ns at slow (0.302 typical, 0.247 fast) | the same | `make report-clock` in `closure_limits`, `eco_r1_limits` |
-| ECO change | at most 3% of the base's instances added or moved | | 3 added and 5 moved of 41,443 (`scripts/check_frozen.tcl`); 8 by sign-off's count | `eco_r1_limits` |
-| Frozen logic, pins, outline, SRAMs, grid | unchanged by the ECO | | sign-off's `frozen` and the project's script pass | `eco_r1_limits` |
-| Logic cells | about 31,000 (ceiling 62,000) | 32,017 logic cells in synthesis; 41,428 cells other than fillers, decap, diodes and SRAMs once closed | 41,431 | `synth_lanes`, `closure_limits` |
-| Utilization and outline | 53%, 3:2 | 53.0% placed (55.3% routed); die 2,795.52 x 1,863.54 um (1.5001) | unchanged | `closure_limits` (`scripts/check_floorplan.tcl`) |
-| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | all pass | `closure_limits`, `eco_r1_limits` |
-| Scan | full scan, 9 chains balanced within 10% | 9 chains of 551 to 590 flops; the shift simulation passes | passes | `scripts/scan_shift_sim.sh` |
+| Clock insertion delay and skew | at most 3.0 ns and 0.6 ns at every corner | clk 2.237 to 2.628 ns, skew 0.390 ns at slow (0.291 typical, 0.231 fast) | the same | `make report-clock` in `closure_race`, `eco_r1_race` |
+| ECO change | at most 3% of the base's instances added or moved | | 1 added and 1 moved of 41,699 (`scripts/check_frozen.tcl`); 2 by sign-off's count | `eco_r1_race` |
+| Frozen logic, pins, outline, SRAMs, grid | unchanged by the ECO | | sign-off's `frozen` and the project's script pass | `eco_r1_race` |
+| Logic cells | about 31,000 (ceiling 62,000) | 32,402 logic cells in the base's synthesis (`make cells`); 41,684 cells other than fillers, decap, diodes and SRAMs once closed | 41,685 | `route_race`, `closure_race` |
+| Utilization and outline | 53%, 3:2 | 53.0% placed (55.4% routed); die 2,795.52 x 1,863.54 um (1.5001) | unchanged | `closure_race` (`scripts/check_floorplan.tcl`) |
+| Pin sides, macro rows, keep-outs, layers | as planned | all pass on the placed and the routed database | all pass | `closure_race`, `eco_r1_race` |
+| Scan | full scan, 9 chains balanced within 10% | 9 chains of 550 to 590 flops; the shift simulation passes | passes | `scripts/scan_shift_sim.sh` |
 | Start-up | no unknown control output after reset | passes on the routed netlist | passes | `scripts/fourstate_sim.sh` |
 | Fusion latency | first beat at most 7 cycles after the last accumulate write | 6 cycles (RTL assertion, unit test) | | `tests/unit/tfm_fusion_tb.sv` |
-| Static IR drop | at most 2% per rail; the block's share is 0.5% | 0.296% (3.55 mV) on VDD, 0.271% on VSS, fed at the chip's TopMetal2 crossings | 0.309% (3.71 mV) on VDD, 0.283% on VSS | the same |
-| Decoupling | 7.4 nF for 5% droop at 120 MHz (specification, section *Decoupling*) | 3.66 nF of decap cells (101,142 `decap_8`, 3,826 `decap_4`) | the same | `route_decap`, `closure_limits` |
-| Power, typical corner | estimate 150 to 200 mW | 157.2 mW on the workload run | 163.9 mW on the workload run at 8.333 ns | `signoff_closure_limits`, `signoff_eco_r1_limits` |
+| Static IR drop | at most 2% per rail; the block's share is 0.5% | 0.306% (3.67 mV) on VDD, 0.268% on VSS, fed at the chip's TopMetal2 crossings | 0.319% (3.83 mV) on VDD, 0.279% on VSS | `signoff_closure_race`, `signoff_eco_r1_race` |
+| Decoupling | 7.4 nF for 5% droop at 120 MHz (specification, section *Decoupling*) | 3.65 nF of decap cells (100,950 `decap_8`, 3,791 `decap_4`) | 3.65 nF (100,944 and 3,790) | `route_decap`, `closure_race` |
+| Power, typical corner | estimate 150 to 200 mW | 158.1 mW on the workload run | 164.8 mW on the workload run at 8.333 ns | `signoff_closure_race`, `signoff_eco_r1_race` |
 | Routing, antennas, DRC and LVS | clean | router, antennas, DRC and LVS clean; DRC without density | the same | the same |
-| Antennas inside the SRAMs | no gate over a cumulative ratio of 200 | `scripts/antenna_strict.sh`: no item | no item | `antenna_closure_limits`, `antenna_eco_r1_limits` |
+| Antennas inside the SRAMs | no gate over a cumulative ratio of 200 | `scripts/antenna_strict.sh`: no item | no item | `antenna_closure_race`, `antenna_eco_r1_race` |
 
 ## Status
 
@@ -58,11 +57,20 @@ with an empty build folder, built the base with an antenna diode at every SRAM i
 cells in the free sites, closed it, took it to 120 MHz in one round, and gave SIGNOFF PASS under
 both configurations, with every project script passing on both databases, the stricter antenna
 check of each GDS among them (run record *Release 1.1*). Both databases of release 1.1 are
-signed off. The views are those of `make views` on the record runs' databases, whose DEF files
-and netlists equal the release's byte for byte. The commits after b7842f8 add a bench case and
-records; they change no database.
+signed off. Its RTL is that of commit 93eeed5, before the FIFO mend below.
 
-RTL freeze: the RTL is frozen at commit 93eeed5. Both databases were synthesized from it, and
+Current databases: an acquisition reset that met the `acq_clk` edge of a push could leave the
+FIFO pointer announcing an entry that kept an older beat, and the loader then set FRAMING_ERROR
+beside ACQ_RESET (review row E9). Commits a3a085f and e5de2ea mend it in `rtl/tfm_async_fifo.sv`
+(specification, section *Resets*), and `tests/unit/reset_race.sh` shows the fault on the RTL
+before the mend and none after it. Both databases were built again by `make eco` from an empty
+folder at e5de2ea and both give SIGNOFF PASS in full `signoff run --record` runs at commit 1df4b25,
+with every project script passing (run record *Both databases rebuilt with the FIFO's push closed
+on acquisition clock edges*). They are signed off, and they are not yet a release. `make views`
+wrote their views in the same checkout.
+
+RTL: the RTL was frozen at commit 93eeed5 and changed after it only for that mend (commits
+a3a085f and e5de2ea). Both current databases were synthesized from the RTL of e5de2ea, and
 sign-off's `rtl` and `equiv` checks hold the routed netlists to it. The ECO changed no RTL, so
 `eco/` holds no patch.
 
@@ -71,6 +79,11 @@ Closed:
   names a test or run, or says why it is open.
 - Bit-exact reference model and the generated test cases (`model/`, `tests/cases/`).
 - Full RTL at two pixel lanes, with unit tests for every unit (`rtl/`, `tests/unit/`).
+- The acquisition reset's race at the FIFO's push (review row E9): the entry is written under a
+  ready flop that only `acq_clk` edges change, and the Gray pointer steps only on the port's
+  handshake, which the open flag closes at once. `tests/unit/reset_race.sh`, in CI, runs the
+  FIFO as a gate netlist with a delay of its own on every flop's input: 7 of 400 trials failed on
+  the RTL before the mend, two with FRAMING_ERROR, and none fail after it.
 - The top-level testbench: nine runs, all passing, with 100% line and branch coverage and the
   mutant bars met (sign-off's `bench`, `coverage` and `mutants`, all in CI).
 - Constraints for `func` and `scan_shift`; the ORFS flow with the project's hooks, each stage run
@@ -88,7 +101,7 @@ Closed:
 - The 120 MHz ECO (`make eco`): round 1 in `eco/round1.tcl`, its own sign-off configuration
   (`signoff/trevally_tfm_eco.toml`, with its `[frozen]` table) and the frozen-layout script
   (`scripts/check_frozen.tcl`), seen to fail on a moved SRAM, a missing Metal5 strap and too many
-  moved cells. Round 1 keeps +0.184 ns of setup, against release 1.0's +0.028 ns.
+  moved cells. Round 1 keeps +0.129 ns of setup, against release 1.0's +0.028 ns.
 - `make signoff`: builds both databases and runs sign-off on both configurations and the
   project's scripts on both, with one verdict (`scripts/signoff_all.sh`).
 - Static IR drop at the chip's supply points: both sign-off configurations feed VDD and VSS at
@@ -111,11 +124,20 @@ Open:
   charge at each clock edge needs for 5% of droop at 120 MHz. The densest squares of logic need
   up to six times what they could hold even if empty, so the chip's decoupling has to supply the
   rest, as the integration notes say (specification, section *Decoupling*; review row E6).
-- The closed base's setup margin is +0.069 ns at 115 MHz, against release 1.0's +0.224 ns. Its
-  worst path is now inside the interpolator.
+- The closed base's setup margin is +0.114 ns at 115 MHz, against release 1.0's +0.224 ns, on a
+  path inside the mode-conversion lane's interpolation (`u_lane_l0_mc`).
+- The route stage's own report ends at -0.575 ns on a recovery path from `test_mode` through the
+  clk side's reset bypass, which the flow's SDC times because it leaves `test_mode` free for scan
+  shift. Sign-off and the closure stage hold `test_mode` at 0 and do not see it; the route
+  stage's repair does not mend it.
 - The route stage's antenna repair asks for a 10% margin, which `repair_antennas` ignores on
   routed wires (review row E8). The routed base passes the stricter check, so the stage is left
   as it is.
+- Mutants: `u_reset_acq`'s `rst_core_n` with its `test_mode` bypass input stuck at 1 survives
+  sign-off's `mutants` check in both current runs. No port sequence shows it: in test mode the
+  open flag holds `acq_tready` and the pointer while the next edge clears the ready flop. The
+  `test=regs` check added for it killed it on the first mend (a3a085f) and does not on the
+  current RTL, and no proof was run (*Trevally-TFM design review*, section *Test weaknesses*).
 - Mutants: the three interpolator mutants survive sign-off's `mutants` check, because what they
   change is always overwritten before it is used, so no sequence at the ports shows them. Each
   was proved equivalent at the unit with SymbiYosys instead, one of them only for resets that
@@ -141,10 +163,10 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and ngspice.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function group (lock, design, bench, coverage, mutants), the reset race test (`tests/unit/reset_race.sh`), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. 68 minutes from an empty folder at 8 threads in run `route_limits`, 44 of them in the route stage (about 160 on an earlier, slower host) |
-| `make closure` | the base's closure stage at sign-off's corners, at `ECO_CORES=14` threads, 39 minutes after `make final` in `closure_limits` |
-| `make eco` | the 120 MHz ECO rounds in order, from the closed base, 14 minutes for round 1 in `eco_r1_limits` |
-| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 45 minutes at six threads each in `signoff_closure_limits`, most of it the kit's DRC deck; `--release` leaves out the deck's extra rules) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes on (not both, because a release is held to the record) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages in `build/flow/base` (`RUN=` names another folder, `NUM_CORES=` the threads, 8 by default); `route` includes the repair on the routed wires; `final` writes the GDS. 50 minutes from an empty folder at 8 threads in run `route_race`, 36 of them in the route stage (about 160 on an earlier, slower host) |
+| `make closure` | the base's closure stage at sign-off's corners, at `ECO_CORES=14` threads, 27 minutes after `make final` in `closure_race` |
+| `make eco` | the 120 MHz ECO rounds in order, from the closed base, 26 minutes for round 1 in `eco_r1_race` |
+| `make signoff` | both databases, then `scripts/signoff_all.sh`: sign-off on both configurations (about 45 minutes at six threads each, both at once, in `signoff_closure_race`, most of it the kit's DRC deck; `--release` leaves out the deck's extra rules) and the project's scripts, with one verdict; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes on (not both, because a release is held to the record) |
 | `make views` | hand-off views of both databases in `build/views`, after `make signoff` |
 | `make report-clock` | clock insertion delay and skew at every flop and SRAM clock pin, at the slow, typical and fast corners, one session each; fails on a miss (`CLOCK_DB=` names the database) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
