@@ -107,8 +107,9 @@ loads, and the chip's own drivers and loads take their place. Note also these po
 
 Each model is read back in OpenSTA with the SDC's 20 fF load, and its clock-to-output on
 ``out_tvalid`` must agree with the routed database at the same corner within 1% or 10 ps. The
-views of closure_limits, with the extraction of signoff_closure_limits, gave these figures in
-func mode (scan_shift agrees to 0.3 ps, and the 120 MHz database's views to 0.3 ps as well):
+views of closure_race, with the extraction of signoff_closure_race, gave these figures in func
+mode (scan_shift agrees to 0.1 ps, and the 120 MHz database's views, of eco_r1_race with the
+extraction of signoff_eco_r1_race, to 0.1 ps as well; both folders pass the check):
 
 .. list-table::
    :header-rows: 1
@@ -119,29 +120,29 @@ func mode (scan_shift agrees to 0.3 ps, and the 120 MHz database's views to 0.3 
      - Database, no OCV
      - Database, 5% OCV
    * - slow, rise
-     - 3.976 ns
-     - 3.977 ns
-     - 4.176 ns
+     - 3.5399 ns
+     - 3.5405 ns
+     - 3.7175 ns
    * - slow, fall
-     - 3.766 ns
-     - 3.766 ns
-     - 3.955 ns
+     - 3.4104 ns
+     - 3.4109 ns
+     - 3.5815 ns
    * - typical, rise
-     - 2.454 ns
-     - 2.455 ns
-     - 2.578 ns
+     - 2.2161 ns
+     - 2.2169 ns
+     - 2.3277 ns
    * - typical, fall
-     - 2.300 ns
-     - 2.301 ns
-     - 2.416 ns
+     - 2.1220 ns
+     - 2.1227 ns
+     - 2.2289 ns
    * - fast (SRAMs at -55 C), rise
-     - 1.604 ns
-     - 1.605 ns
-     - 1.685 ns
+     - 1.4818 ns
+     - 1.4824 ns
+     - 1.5566 ns
    * - fast (SRAMs at -55 C), fall
-     - 1.530 ns
-     - 1.530 ns
-     - 1.607 ns
+     - 1.4362 ns
+     - 1.4368 ns
+     - 1.5087 ns
 
 The check fails, as it should, on the models that the flow's own abstract step writes from its
 final SDC. Those keep that SDC's port driver and load, and they came out 0.16 to 0.18 ns late at
