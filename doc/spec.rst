@@ -755,7 +755,8 @@ Metal1 rules, and placed before the global-route repair they cost that repair 0.
 Every stretch of free sites keeps four sites free at each end, for larger sizes of the cells
 beside it, and 14 sites after every six ``decap_8``, room for a ``buf_8`` of the later repairs and
 the 120 MHz rounds. The column gaps' partial blockages stay free for repeaters. This keeps
-32% of the free area free. The closed base holds 101,309 ``decap_8`` and 3,848 ``decap_4``, 3.66 nF in all (run ``route_decap``),
+32% of the free area free. The closed base holds 100,950 ``decap_8`` and 3,791 ``decap_4``, 3.65 nF in all (run
+``closure_race``),
 which is half of the cells' need. The chip's own decoupling has to supply the rest within
 the cycle, and the integration notes say so.
 
@@ -810,7 +811,8 @@ Budgets
      - 24 mV (2%) per rail, of which 6 mV (0.5%) from the chip's TopMetal2 crossings to the
        cells is the block's and 18 mV (1.5%) the chip's.
    * - Decoupling
-     - 7.4 nF for the cells' 0.45 nC a cycle at 120 MHz with 5% of droop. 3.66 nF placed.
+     - 7.4 nF for the cells' 0.45 nC a cycle at 120 MHz with 5% of droop. 3.65 nF placed (run
+       closure_race).
 
 Pixel lanes
 -----------

@@ -120,7 +120,7 @@ Closed:
   and abstract are those of the 120 MHz database (`build/views/eco_120mhz`).
 
 Open:
-- Decoupling: the closed base holds 3.66 nF of decap cells, half of the 7.4 nF that the cells'
+- Decoupling: the closed base holds 3.65 nF of decap cells, half of the 7.4 nF that the cells'
   charge at each clock edge needs for 5% of droop at 120 MHz. The densest squares of logic need
   up to six times what they could hold even if empty, so the chip's decoupling has to supply the
   rest, as the integration notes say (specification, section *Decoupling*; review row E6).
