@@ -125,7 +125,8 @@ Open:
   up to six times what they could hold even if empty, so the chip's decoupling has to supply the
   rest, as the integration notes say (specification, section *Decoupling*; review row E6).
 - The closed base's setup margin is +0.114 ns at 115 MHz, against release 1.0's +0.224 ns, on a
-  path inside the mode-conversion lane's interpolation (`u_lane_l0_mc`).
+  path inside lane 0's mode-conversion datapath (`u_lane_l0_mc.fraction` to
+  `u_lane_l0_mc.value`).
 - The route stage's own report ends at -0.575 ns on a recovery path from `test_mode` through the
   clk side's reset bypass, which the flow's SDC times because it leaves `test_mode` free for scan
   shift. Sign-off and the closure stage hold `test_mode` at 0 and do not see it; the route
