@@ -372,7 +372,11 @@ its value or takes the next one. In both cases an entry that it announces was wr
 it never announces a beat offered after that edge. Fullness counts every written entry as
 announced, so an entry written but not announced never lets a later write reach an unread
 entry. At that edge the reset can catch only the pointer's flipping bit, the ready flop, whose
-two values both leave unread entries alone, and the synchronizers' first stages.
+two values both leave unread entries alone, and the synchronizers' first stages. The read side,
+whose pointer and ``clear_ack`` cross into ``acq_clk``, is cleared by the clk side's
+``rst_core_n``, which asserts on a ``clk`` edge, so they change only on ``clk`` edges. Of the
+flops that the other domain reads, only the write pointer is written under a qualifier that a
+reset clears between edges, and only in the one bit that a step flips.
 
 ``u_reset_clk`` is fed by ``rst_n``. ``u_reset_acq`` runs on ``acq_clk`` and is fed by
 ``acq_rst_n & rst_n``, which holds the FIFO write side in reset under either reset. The clk side
