@@ -38,7 +38,8 @@
       "+test=framing",
       "+test=backpressure +seed=1",
       "+test=backpressure_held",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=extremes +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

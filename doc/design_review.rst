@@ -13,9 +13,11 @@ GDS files, E5 from the release, E6 from the supply work after it, E7 from the fu
 of the closed base with the decap cells, E8 from the stricter antenna check of the closed
 base after it and E9 from a probe of the acquisition reset.
 
-Bench runs are named by their ``test=`` argument to the top-level testbench, which has nine runs:
+Bench runs are named by their ``test=`` argument to the top-level testbench, which has ten runs:
 ``workload``, ``regs``, ``settings``, ``core_reset``, ``acq_reset``, ``framing``,
-``backpressure``, ``backpressure_held`` and ``extremes``. Unit tests are in ``tests/unit/``.
+``backpressure``, ``backpressure_held``, ``extremes``, and ``extremes`` again from a random
+start (``+verilator+rand+reset+2``, every memory, flop and bench variable at a random value
+before the reset). Unit tests are in ``tests/unit/``.
 Runs are cited by the title of their record in ``runs/``. "Open" means that nothing covers the
 row yet.
 
@@ -488,6 +490,29 @@ now pulses ``acq_rst_n`` between two edges with ``test_mode`` high and expects `
 low; that killed the mutant under the first mend (commit a3a085f), which gated ``acq_tready``
 with the reset itself, and does not under the current RTL. No proof of it was run, so it stays
 open.
+
+A mutant of the lane's range check, ``offset <= 14'sd2040`` in place of ``offset < 14'sd2040``
+in ``rtl/tfm_lane.sv``, passes the nine runs that start from zeros. At o = 2040 it reads
+word 255 of the sample-buffer half, which the loader never writes, and adds the low half of it
+with f = 0 (specification, section *Gate and sample interpolation*). The case ``gate_edges``
+has 36, 1 and 102 pixel-pair contributions at o = 2040 in ds, hs and mc (counted with the
+reference model), but every run started with all memories at zero, where the mutant adds 0.
+No port sequence writes that word, so only the macros' power-up contents can show it, and at
+power-up they are arbitrary. The tenth run, ``extremes`` from a random start, shows it: built
+with the mutant, it fails at each of simulator seeds 1 to 14 with 9 wrong beats in the
+``gate_edges`` frame, and without it, it passes at seeds 1 to 28.
+
+A random start first needed a change to the bench's power-up. With the resets held low from
+time zero and ``test_mode`` low, the same run failed on the RTL without any mutant at 2 of 14
+seeds. A simulator clears a flop only on the falling edge of its reset, and the last stages of
+the reset synchronizers, which have no reset, can start either way. At seed 4 ``rst_core_n``
+started high and fusion's latency assertion fired at the first ``clk`` edge, before the reset
+had reached the flops. At seed 10 ``rst_core_n`` started low, so it never fell, and the column
+tracker's beat counter, on a clock gate that stayed off through the reset, kept its start
+value of 446; ``out_tlast`` then came at beat 577. In the block a reset held low clears the
+flops as a level. The bench now starts with ``test_mode`` high, whose bypass takes both reset
+ports straight to the flops, drops both resets 1 ns in, before either clock's first edge, and
+lowers ``test_mode`` once both synchronizers have taken two edges with the reset low.
 
 ``model/gen_cases.py`` does not repeat bit for bit on every host. Run again on the current one,
 it changes four samples of the opposed-reflector A-scans, which come from a conjugate-gradient

@@ -72,6 +72,10 @@ the contribution is zero. Because v lies between s0 and s1, it fits in 16 bits. 
 with G_m = 100 and d = 1,004 the offset is o = 204, w = 25 and f = 4. If sample 125 is 1,000 and sample
 126 is -1,001, then v = 1000 + floor(-8004 / 8) = -1.
 
+The loader writes words 0 to 254 of each sample-buffer half and never word 255, which keeps
+whatever the macro held at power-up. No lane reads it, because w is at most 254. A lane that took
+o = 2040, the first offset above the range, would read that word with f = 0 and add its low half.
+
 Sums and fusion
 ~~~~~~~~~~~~~~~
 

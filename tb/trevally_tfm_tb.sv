@@ -69,7 +69,7 @@ module trevally_tfm_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -78,7 +78,7 @@ module trevally_tfm_tb;
   wire [31:0] reg_rdata;
   wire reg_irq;
   logic acq_clk = 1'b0;
-  logic acq_rst_n = 1'b0;
+  logic acq_rst_n = 1'b1;
   logic [63:0] acq_tdata = '0;
   logic acq_tvalid = 1'b0;
   logic acq_tlast = 1'b0;
@@ -88,7 +88,7 @@ module trevally_tfm_tb;
   wire out_tvalid;
   wire out_tlast;
   logic out_tready = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
@@ -134,6 +134,18 @@ module trevally_tfm_tb;
   initial begin
     #(ACQ_PHASE_NS);
     forever #(ACQ_HALF_PERIOD_NS) acq_clk = ~acq_clk;
+  end
+
+  // Power-up. In the block a reset held low clears the flops as a level. A simulator clears only
+  // on a falling edge, and the reset synchronizers' stages may start low and never give one, so
+  // flops on a stopped gated clock would keep whatever the start left in them. The bench
+  // therefore starts with test_mode high, whose bypass takes both resets straight to the flops,
+  // and drops both resets 1 ns in, before the first edge of either clock. power_on lowers
+  // test_mode once both synchronizers have taken two edges with their reset low.
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    acq_rst_n = 1'b0;
   end
 
   longint clk_cycle = 0;
@@ -733,7 +745,11 @@ module trevally_tfm_tb;
   endtask
 
   task automatic power_on();
-    repeat (3) @(negedge clk);
+    fork
+      repeat (3) @(negedge clk);
+      repeat (2) @(posedge acq_clk);
+    join
+    test_mode = 1'b0;
     checks_armed = 1'b1;
     repeat (8) @(negedge clk);
     #(0.31 * period_ns);

@@ -84,8 +84,13 @@ Closed:
   handshake, which the open flag closes at once. `tests/unit/reset_race.sh`, in CI, runs the
   FIFO as a gate netlist with a delay of its own on every flop's input: 7 of 400 trials failed on
   the RTL before the mend, two with FRAMING_ERROR, and none fail after it.
-- The top-level testbench: nine runs, all passing, with 100% line and branch coverage and the
-  mutant bars met (sign-off's `bench`, `coverage` and `mutants`, all in CI).
+- The top-level testbench: ten runs, all passing, with 100% line and branch coverage and the
+  mutant bars met (sign-off's `bench`, `coverage` and `mutants`, all in CI). The tenth repeats
+  `extremes` from a random start of every memory and flop, which models the SRAMs' power-up
+  contents: it catches a lane range check that also takes o = 2040 and reads sample-buffer word
+  255, which the loader never writes, and which the runs from zeros cannot show (*Trevally-TFM
+  design review*, section *Test weaknesses*). The bench starts in test mode so that both resets
+  reach every flop before the first clock edge.
 - Constraints for `func` and `scan_shift`; the ORFS flow with the project's hooks, each stage run
   again only when its inputs' content changes.
 - The floorplan with four crossings of row T, scan replacement and stitching by location, and the
