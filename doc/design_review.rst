@@ -496,23 +496,23 @@ in ``rtl/tfm_lane.sv``, passes the nine runs that start from zeros. At o = 2040 
 word 255 of the sample-buffer half, which the loader never writes, and adds the low half of it
 with f = 0 (specification, section *Gate and sample interpolation*). The case ``gate_edges``
 has 36, 1 and 102 pixel-pair contributions at o = 2040 in ds, hs and mc (counted with the
-reference model), but every run started with all memories at zero, where the mutant adds 0.
+reference model), but the other nine runs start with every memory at zero, where the mutant adds 0.
 No port sequence writes that word, so only the macros' power-up contents can show it, and at
 power-up they are arbitrary. The tenth run, ``extremes`` from a random start, shows it: built
 with the mutant, it fails at each of simulator seeds 1 to 14 with 9 wrong beats in the
 ``gate_edges`` frame, and without it, it passes at seeds 1 to 28.
 
-A random start first needed a change to the bench's power-up. With the resets held low from
-time zero and ``test_mode`` low, the same run failed on the RTL without any mutant at 2 of 14
-seeds. A simulator clears a flop only on the falling edge of its reset, and the last stages of
-the reset synchronizers, which have no reset, can start either way. At seed 4 ``rst_core_n``
-started high and fusion's latency assertion fired at the first ``clk`` edge, before the reset
-had reached the flops. At seed 10 ``rst_core_n`` started low, so it never fell, and the column
-tracker's beat counter, on a clock gate that stayed off through the reset, kept its start
-value of 446; ``out_tlast`` then came at beat 577. In the block a reset held low clears the
-flops as a level. The bench now starts with ``test_mode`` high, whose bypass takes both reset
-ports straight to the flops, drops both resets 1 ns in, before either clock's first edge, and
-lowers ``test_mode`` once both synchronizers have taken two edges with the reset low.
+The bench starts with ``test_mode`` high, whose bypass takes both reset ports straight to the
+flops, drops both resets 1 ns in, before either clock's first edge, and lowers ``test_mode``
+once both synchronizers have taken two edges with the reset low. A simulator clears a flop only
+on the falling edge of its reset, and the last stages of the reset synchronizers, which have no
+reset, can start either way. Started low, ``rst_core_n`` never falls, and a flop on a clock gate
+that stays off through the reset keeps its start value; started high, the first ``clk`` edge
+acts before the reset. In the block a reset held low clears the flops as a level, so neither is
+a fault of the block. With ``test_mode`` low at power-up the random-start run fails on the RTL
+without any mutant at 2 of 14 seeds: at seed 4 fusion's latency assertion fires at the first
+``clk`` edge, and at seed 10 the column tracker's beat counter keeps its start value of 446 and
+``out_tlast`` comes at beat 577.
 
 ``model/gen_cases.py`` does not repeat bit for bit on every host. Run again on the current one,
 it changes four samples of the opposed-reflector A-scans, which come from a conjugate-gradient
