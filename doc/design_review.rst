@@ -500,7 +500,9 @@ reference model), but the other nine runs start with every memory at zero, where
 No port sequence writes that word, so only the macros' power-up contents can show it, and at
 power-up they are arbitrary. The tenth run, ``extremes`` from a random start, shows it: built
 with the mutant, it fails at each of simulator seeds 1 to 14 with 9 wrong beats in the
-``gate_edges`` frame, and without it, it passes at seeds 1 to 28.
+``gate_edges`` frame, and without it, it passes at seeds 1 to 28. The lane's unit testbench
+(``tests/unit/tfm_lane_tb.sv``, not in CI), which drives delays at o = 2040 and feeds the read
+port data of its own, fails with the mutant (2,021 errors) and passes without it.
 
 The bench starts with ``test_mode`` high, whose bypass takes both reset ports straight to the
 flops, drops both resets 1 ns in, before either clock's first edge, and lowers ``test_mode``
