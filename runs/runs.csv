@@ -85,3 +85,8 @@ signoff_closure_race,signoff,2,8.696,0.114,0.000,0.081,,0,5.109,,,race_mend.rst
 signoff_eco_r1_race,signoff,2,8.333,0.129,0.000,0.081,,0,5.109,,,race_mend.rst
 antenna_closure_race,antenna check,2,8.696,,,,,,,,,race_mend.rst
 antenna_eco_r1_race,antenna check,2,8.333,,,,,,,,,race_mend.rst
+function_random_start,function group,2,8.696,,,,,,,,,bench_random_start.rst
+closure_random_start,eco stage,2,8.696,0.114,,,,,5.109,,,bench_random_start.rst
+eco_r1_random_start,eco round,2,8.333,0.129,,,,,5.109,,,bench_random_start.rst
+signoff_closure_random_start,signoff,2,8.696,0.114,0.000,0.081,,0,5.109,,,bench_random_start.rst
+signoff_eco_r1_random_start,signoff,2,8.333,0.129,0.000,0.081,,0,5.109,,,bench_random_start.rst

@@ -20,7 +20,12 @@ The design is described in `doc/spec.rst` (the specification with floorplan and 
 The figures come from the full sign-off runs `signoff_closure_race` and `signoff_eco_r1_race`
 (`signoff run --record` at commit 1df4b25, run record *Both databases rebuilt with the FIFO's
 push closed on acquisition clock edges*), on the databases that `make eco` built from an empty
-folder at commit e5de2ea, the first with the acquisition reset's race at the FIFO mended. Release
+folder at commit e5de2ea, the first with the acquisition reset's race at the FIFO mended. The
+full runs `signoff_closure_random_start` and `signoff_eco_r1_random_start` (commit 9f68de8,
+without `--record`, run record *Both databases signed off again with the bench's random-start
+run*), on databases that `make eco` built again from an empty folder with the same RTL and flow,
+give the same setup, hold, power and IR figures, and their `record` check holds the rest to
+`runs/signoff.csv`. Release
 1.1 (commit b7842f8) was built before that mend; its figures are in run record *Release 1.1*.
 "Sign-off" figures are the `signoff` command's own, with its own extraction (maximum RC at the
 slow corner, minimum RC at the fast one). Runs are named as in `runs/runs.csv`, each with its
@@ -28,7 +33,7 @@ record in `runs/`.
 
 | Target | Specification | Closed base, 115 MHz | 120 MHz database | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `signoff_closure_race`, `signoff_eco_r1_race` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 in the recording run) | SIGNOFF PASS, 31 checks (30 in the recording run) | `signoff_closure_random_start`, `signoff_eco_r1_random_start` |
 | Frame period, sustained streaming | at most 132,200 clk cycles | 132,114 cycles | the same bench at 8.333 ns | bench `test=workload` |
 | Setup, routed | no negative slack | +0.114 ns | +0.129 ns | the same |
 | Hold, routed | no negative slack | +0.081 ns | +0.081 ns | the same |
@@ -67,7 +72,11 @@ before the mend and none after it. Both databases were built again by `make eco`
 folder at e5de2ea and both give SIGNOFF PASS in full `signoff run --record` runs at commit 1df4b25,
 with every project script passing (run record *Both databases rebuilt with the FIFO's push closed
 on acquisition clock edges*). They are signed off, and they are not yet a release. `make views`
-wrote their views in the same checkout.
+wrote their views in the same checkout. After the bench's tenth run was added (commit a5b6452),
+`make eco` built both again from an empty folder and full sign-off runs at commit 9f68de8 gave
+SIGNOFF PASS on both with the ten runs in `bench`, `gatesim` and `mutants` (run record *Both
+databases signed off again with the bench's random-start run*); the project's scripts and
+`make views` were not run again on that build.
 
 RTL: the RTL was frozen at commit 93eeed5 and changed after it only for that mend (commits
 a3a085f and e5de2ea). Both current databases were synthesized from the RTL of e5de2ea, and
